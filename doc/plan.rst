@@ -1,0 +1,369 @@
+==================================
+cody-lss specification
+==================================
+
+cody-lss is the multi-frame stereo depth lifter of the driver-assist SoC. For
+each pixel of the current 360 x 232 feature map it scores 112 depth bins
+against the previous frame of the same camera and emits 112 8-bit
+probabilities for lift-splat. One lifter serves all eight cameras, one frame
+at a time. It is built in ASAP7 at 1.4 GHz as one top level, ``cody_lss``,
+holding the line cache, the crossbar and the interfaces, and four copies of
+one hardened partition, ``lss_part``, holding the tap lanes, the blend and
+the softmax.
+
+The port and register behaviour is given in the cody-lss interface
+specification. This document gives the function, the number formats,
+the pipeline, the floorplan and the clocking. The reference model follows it bit for bit.
+
+Levels and sizes
+================
+
+=============  =========================  ===================================  =============
+Level          Instances                  Macros                               Signal layers
+=============  =========================  ===================================  =============
+``cody_lss``   1                          16 x ``fakeram7_256x256``            M1 to M7
+``lss_part``   ``u_part0`` to ``u_part3`` ``fakeregfile_64x64``,               M1 to M6
+                                          ``fakeregfile_128x64``
+=============  =========================  ===================================  =============
+
+``LSS_LANES`` (L) is the number of tap lanes in a partition. It is defined
+once in ``rtl/lss_defs.vh``, which both levels include, and is never
+overridden at an instance. The crossbar is built for 4 x L lanes. The choice
+of L is recorded in the trial synthesis run record.
+
+Macros stand behind wrappers: ``lss_sram_256x256`` for the line cache, and
+``lss_rf_64x64`` and ``lss_rf_128x64`` for the two-port register files.
+Clock gates stand behind ``lss_clock_gate`` and synchronizers behind
+``lss_sync``.
+
+Function
+========
+
+Frame and pixel order
+---------------------
+
+A frame is 232 rows of 360 pixels in raster order. A pixel (x, y) arrives on
+the feature stream as five beats: 32 signed 8-bit feature channels, then 112
+signed 8-bit monocular logits padded to 128 bytes. Its result leaves on the
+probability stream as four beats of 112 unsigned 8-bit probabilities padded
+to 128 bytes. The previous frame's features of the same camera are read from
+memory over the NoC, one 256-bit word (32 channels) a pixel.
+
+The top deals pixel x of every row to partition x mod 4. Inside a partition
+lane l scores bins d = l, l + L, l + 2L and so on. A sample is one (pixel,
+bin) pair.
+
+Per-frame parameters
+--------------------
+
+Each frame uses one committed register set (interface specification,
+Registers). The values below use its field names.
+
+============  =========================  ==========================================
+Name          Format                     Use
+============  =========================  ==========================================
+A_k, B_k,     signed 32-bit, k = 0, 1,   pose coefficients, POSE0 to POSE11 in the
+C_k, T_k      2                          order A_0, B_0, C_0, T_0, A_1, ... T_2
+OFF           signed 8-bit               first window row relative to the current row
+G_j           signed 8-bit, j = 0 to 7   group weights
+PREV_BASE     32-bit byte address        previous frame, row 0 pixel 0
+PREV_STRIDE   32-bit bytes               row pitch of the previous frame
+============  =========================  ==========================================
+
+Warp
+----
+
+All arithmetic below is two's complement. "wrap32" keeps the low 32 bits as
+a signed value, ">>>" is an arithmetic shift (floor), and "&" is a bitwise
+and.
+
+For pixel (x, y) and bin d (0 to 111):
+
+.. code-block:: text
+
+   s_k  = wrap32(A_k * x + B_k * y + C_k)          k = 0, 1, 2
+   p_k  = wrap32(T_k + (d + 1) * s_k)
+
+The software scales the coefficients so that s_k is the change of p_k for one
+bin (0.5 m), with p_0 and p_1 in pixels times depth and p_2 in depth, all with
+16 fraction bits. Stepping a lane to its next bin adds L * s_k, which gives the
+same wrap32 value.
+
+A sample is valid when p_2 >= 32768 (0.5 depth units). For a valid sample:
+
+.. code-block:: text
+
+   r      = floor(2^38 / p_2)                     24-bit unsigned
+   u_fix  = (p_0 * r) >>> 30                      signed, 8 fraction bits
+   v_fix  = (p_1 * r) >>> 30
+   u_0    = u_fix >>> 8,   f_u = u_fix & 255
+   v_0    = v_fix >>> 8,   f_v = v_fix & 255
+
+The products p_0 * r and p_1 * r are exact (56 bits).
+
+Taps and weights
+----------------
+
+A sample has four taps, numbered t = 2j + i for i, j in {0, 1}, at column
+u_0 + i and row v_0 + j of the previous frame. The bilinear weight of tap t
+is
+
+.. code-block:: text
+
+   a_0 = 256 - f_u,  a_1 = f_u,  b_0 = 256 - f_v,  b_1 = f_v
+   w_t = (a_i * b_j) >> 8                          0 to 256
+
+A tap is inside when the sample is valid, 0 <= column <= 359,
+0 <= row <= 231 and y + OFF <= row <= y + OFF + 7. A tap that is not inside
+is never fetched, adds nothing to the score, and counts one in
+OUTSIDE_COUNT. An invalid sample counts four.
+
+Correlation and blend
+---------------------
+
+For a fetched tap with previous-frame features g[0..31] and current features
+f[0..31] (both signed 8-bit), the group correlations and the weighted tap
+value are
+
+.. code-block:: text
+
+   c_j  = f[4j]*g[4j] + f[4j+1]*g[4j+1] + f[4j+2]*g[4j+2] + f[4j+3]*g[4j+3]
+   e_t  = G_0*c_0 + G_1*c_1 + ... + G_7*c_7        28-bit signed, exact
+
+The sample's score combines the four taps and the bin's logit lg (signed
+8-bit):
+
+.. code-block:: text
+
+   acc    = sum over inside taps of w_t * (e_t >>> 10)     exact
+   score  = sat16((acc >>> 8) + lg * 32)
+
+sat16 saturates to -32768 .. 32767. The score is in natural-log units with 8
+fraction bits, and the logit has 3.
+
+Softmax
+-------
+
+Scores are first converted to base two, rounding to nearest:
+
+.. code-block:: text
+
+   t    = (score * 23637 + 8192) >>> 14            23637 = round(log2(e) * 2^14)
+   ti   = t >>> 8,   tf = t & 255
+   E[f] = round(2^(f / 256) * 2^14)                 f = 0 to 255, 16384 to 32704
+   term(t, M) = (E[tf] * 256) >> (M - ti)           zero when M - ti > 23
+
+The online pass reads the pixel's scores from the score buffer in bin order,
+four bins (one buffer word) at a time, after the pixel's last score is
+written. For word n (bins 4n to 4n + 3) with integer parts ti_0 .. ti_3:
+
+.. code-block:: text
+
+   m   = max(ti_0, ti_1, ti_2, ti_3)
+   M'  = m                     for n = 0, else max(M, m)
+   S'  = (S >> (M' - M)) + term(t_0, M') + ... + term(t_3, M')    S = 0 for n = 0
+
+A shift of 31 or more gives zero. After word 27, M and S are final
+(2^22 <= S < 2^31). Then
+
+.. code-block:: text
+
+   R    = floor(255 * 2^38 / S)                    24-bit
+   p_d  = min(255, (term(t_d, M) * R + 2^37) >> 38)
+
+Reading the scores in bin order after the last one is written makes the
+result independent of the order in which taps and samples complete, and so of
+bank conflicts and NoC timing. The result approximates 255 x softmax of the
+natural-log scores within one LSB.
+
+Line cache
+==========
+
+The line cache holds ten rows of the previous frame in 16 macros of 256 words
+of 256 bits, as eight banks of two macros. Row v of the previous frame lives
+in row slot s = v mod 10. Pixel (u, v) lives in
+
+.. code-block:: text
+
+   bank  = 4 * v[0] + u[1:0]
+   word  = (s >> 1) * 90 + (u >> 2)                below 450
+
+Word bit 8 selects the macro (the second macro holds words 256 to 449), and
+bits 7:0 address it. The four taps of a sample fall in four different banks.
+
+The window of current row y is previous-frame rows y + OFF to y + OFF + 7.
+Each slot carries a tag (frame parity and row) and a filled flag, which is set
+when the row's last beat is written. The refill fetches rows in increasing
+order from max(0, OFF). Row r is fetched into its slot only when every
+partition has finished every current row whose window holds the slot's older
+row r - 10, that is when all partitions have finished row r - 10 - OFF. The
+dispatch holds the first pixel of each row until every in-image row of its
+window is filled with the current frame's tag. At a row boundary nine rows are
+in use, so one slot is free for the prefetch, which runs two rows ahead.
+
+Refill
+------
+
+The refill reads row r of the previous frame at PREV_BASE + r * PREV_STRIDE
+as 45 bursts of eight 256-bit beats (ARLEN 7, ARSIZE 5, INCR), with at most
+four bursts outstanding. PREV_BASE and PREV_STRIDE are multiples of 256, so a
+burst never crosses a 4 KB boundary. Beat c of a row is pixel (c, r). A refill
+write takes one bank cycle a beat and wins the bank's arbitration.
+
+Bank access pipeline
+====================
+
+Bank access is a fixed pipeline of six edges without contention, which meets
+the six-cycle limit with no spare stage.
+
+====  ==================================================  ============================
+Edge  Register                                            Place
+====  ==================================================  ============================
+E0    lane request register                               partition, at its port
+E1    crossbar request queue, eight entries a lane        top, crossbar column
+E2    the SRAM's own input register, driven straight      top, macro pins
+      from the bank arbiter and word select; beside it
+      one flop of macro select and the returning tag
+E3    bank output register, after the two-macro select    top, bank logic column
+E4    crossbar return register, after the lane select     top, crossbar column
+E5    return station                                      top, beside the partition
+E6    lane input register                                 partition, at its port
+====  ==================================================  ============================
+
+A lane sends a request only with a credit for its queue. It holds eight at
+reset, and one returns when an entry is granted. Each lane's four oldest
+entries bid. Each bank grants the oldest bidder, round robin among lanes of
+equal age, and a lane takes at most one grant a cycle because its return port
+carries one tap. A bank that a refill write takes grants nothing that cycle.
+
+Each returned tap carries its request's tag, so the lane assembles samples in
+any order. Lane 0 issues its even-row taps in phases 0 and 1 of a four-cycle
+phase counter, which every partition starts at reset, and its odd-row taps in
+phases 2 and 3. Lane 1 does the reverse. The bank number holds the row parity,
+so the two lanes of a partition never request one bank in one cycle.
+
+Rate
+----
+
+A lane issues one sample every four cycles, so the block needs 112 / L cycles
+a pixel at best, 56 at L = 2. The limit is 69 cycles a pixel at L = 2 (138 at
+L = 1) over two rows with a warm line cache.
+
+Partition
+=========
+
+=================  ================================================================
+Unit               Job
+=================  ================================================================
+``lss_pixel_buf``  features, logits and coordinates of two pixels
+``lss_lane``       one lane: sample sequencing, tap issue, sample slots
+``lss_warp``       projection, reciprocal, tap coordinates and weights
+``lss_corr``       32 products of a tap with the current features, eight group sums
+``lss_blend``      group weights, bilinear weight, accumulation, logit, saturation
+``lss_softmax``    online max and sum in bin order, reciprocal, normalization
+=================  ================================================================
+
+The score buffer (``lss_rf_64x64``) holds two pixels of 16-bit scores, 28
+words each, four scores a word with bin 4n + k in bits 16k + 15 to 16k. The
+output buffer (``lss_rf_128x64``) holds nine pixels of 14 words, eight
+probabilities a word with bin 8n + k in bits 8k + 7 to 8k. A lane starts a
+pixel's samples only when its score region is free, and the softmax starts a
+pixel only when the output buffer has room for it, so no stage overflows.
+
+Resets
+======
+
+=================  ==========  ==========================================  ===============
+Reset              Domain      What it clears                              Minimum length
+=================  ==========  ==========================================  ===============
+``rst_n``          ``clk``     the core: every queue, lane, buffer         16 ``clk``
+                               pointer and frame state
+``ctrl_rst_n``     ctrl_clk    the registers and the waiting commit        8 ``ctrl_clk``
+``noc_rst_n``      ``clk``     the read channel tracker                    2 ``clk``
+``npu_w_rst_n``    ``clk``     the two through-bus stations' valid bits    2 ``clk``
+``prob_rst_n``     ``clk``     the probability stream's output register    2 ``clk``
+=================  ==========  ==========================================  ===============
+
+``rst_n`` and ``ctrl_rst_n`` are asynchronous inputs. Each passes a two-flop
+synchronizer in its own clock domain and then drives synchronous resets. The
+partitions register the synchronized core reset once more. The minimum length
+of ``rst_n`` covers the asynchronous sampling (one cycle), the synchronizer
+(two), the partition's register (one), the clearing edge (one), and a margin
+for ``ctrl_clk`` to see the core in reset (two ``ctrl_clk`` cycles); 16 cycles
+covers all with room. The other resets are synchronous and each clears its
+registers at one edge; the two-cycle minimum also clears a station or output
+register whose state is random at power-up.
+
+What each reset alone does is given in the interface specification.
+
+Clocks and modes
+================
+
+=============  ============  ==========================================================
+Clock          Period        Relation
+=============  ============  ==========================================================
+``clk``        0.714 ns      core clock
+``ctrl_clk``   1.428 ns      ``clk`` divided by two in the SoC clock controller, rising
+                             edges aligned with every other ``clk`` edge; a generated
+                             clock of ``clk``
+=============  ============  ==========================================================
+
+Paths between ``clk`` and ``ctrl_clk`` are timed as synchronous paths. A
+level that crosses from ``clk`` to ``ctrl_clk`` is held for at least two
+``clk`` cycles, and events cross as toggles.
+
+=======  ==========================================================  ================
+Mode     Clocks                                                      Case analysis
+=======  ==========================================================  ================
+func     ``clk`` 0.714 ns, ``ctrl_clk`` 1.428 ns                     ``scan_en`` = 0
+shift    ``clk`` and ``ctrl_clk`` at 5.0 ns from the tester          ``scan_en`` = 1
+=======  ==========================================================  ================
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
+20 ps setup and 8 ps hold uncertainty.
+
+Partition ports
+===============
+
+Every partition port is registered on both sides, so each partition budget is
+a short wire. The four copies share one constraint set. W is ``LSS_TAG_W``
+(5), L is ``LSS_LANES``, and buses of a lane are packed with lane 0 in the
+low bits.
+
+=================  ===  ======  =============================================================
+Port               Dir  Width   Description
+=================  ===  ======  =============================================================
+``clk``            in   1
+``rst_n``          in   1       the top's synchronized core reset, registered again inside
+``cfg_valid``      in   1       register write from the top
+``cfg_addr``       in   5       0 to 11 POSE0 to POSE11, 12 WINDOW, 13 GROUP_LO, 14 GROUP_HI
+``cfg_data``       in   32
+``pix_valid``      in   1       one 64-bit word of a pixel
+``pix_data``       in   64      word 0: x in 8:0, y in 16:9; words 1 to 4: features 8n to
+                                8n + 7; words 5 to 18: logits of bins 8n to 8n + 7
+``pix_last``       in   1       word 18
+``pix_free``       out  1       pulse: a pixel slot is free (one credit, two at reset)
+``req_valid``      out  L       tap request of a lane (E0)
+``req_bank``       out  3L
+``req_word``       out  9L
+``req_tag``        out  W L     bits 4:2 sample slot, bits 1:0 tap index t
+``req_credit``     in   L       pulse: one queue entry granted (eight credits at reset)
+``tap_valid``      in   L       returned tap (E6)
+``tap_data``       in   256L    previous-frame features g[0..31]
+``tap_tag``        in   W L
+``out_valid``      out  1       one word of a pixel's probabilities, bins 8n to 8n + 7
+``out_data``       out  64
+``out_last``       out  1       word 13
+``out_credit``     in   1       pulse: one word of room in the top (16 credits at reset)
+``sts_outside``    out  4       taps found outside in this cycle
+``sts_row_done``   out  1       pulse: the last score of this partition's last pixel of a
+                                row (x >= 356) is written
+``scan_en``        in   1
+``scan_in``        in   8
+``scan_out``       out  8
+=================  ===  ======  =============================================================
+
+The top writes all fifteen ``cfg_`` words at each frame start before the
+frame's first pixel. Pixels reach a partition in the order of its columns, and
+it returns their probabilities in the same order. The top collects them in
+pixel order, partition x mod 4 for pixel x.
