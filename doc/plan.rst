@@ -150,7 +150,7 @@ Scores are first converted to base two, rounding to nearest:
 
    t    = (score * 23637 + 8192) >>> 14            23637 = round(log2(e) * 2^14)
    ti   = t >>> 8,   tf = t & 255
-   E[f] = round(2^(f / 256) * 2^14)                 f = 0 to 255, 16384 to 32704
+   E[f] = round(2^(f / 256) * 2^14)                 f = 0 to 255, 16384 to 32679
    term(t, M) = (E[tf] * 256) >> (M - ti)           zero when M - ti > 23
 
 The online pass reads the pixel's scores from the score buffer in bin order,
@@ -232,9 +232,18 @@ E6    lane input register                                 partition, at its port
 
 A lane sends a request only with a credit for its queue. It holds eight at
 reset, and one returns when an entry is granted. Each lane's four oldest
-entries bid. Each bank grants the oldest bidder, round robin among lanes of
-equal age, and a lane takes at most one grant a cycle because its return port
-carries one tap. A bank that a refill write takes grants nothing that cycle.
+entries bid, and an entry's age is its position in its queue. Each bank
+grants the oldest bidder, round robin among lanes of equal age, and a lane
+takes at most one grant a cycle (its oldest) because its return port carries
+one tap. A second pass in the same cycle offers every bank whose grant was
+refused to the lanes that have no grant yet, by the same rule. A bank that a
+refill write takes grants nothing that cycle.
+
+The second pass is needed for the rate. In the cycle model a lane with a
+backlog is the oldest bidder at several banks at once, and with one pass the
+banks it refuses stay idle, about one bank cycle in five. One pass gave 70 to
+73 cycles a pixel on three of the four pose sets, and two passes gave at most
+64 (cycle model run record).
 
 Each returned tap carries its request's tag, so the lane assembles samples in
 any order. Lane 0 issues its even-row taps in phases 0 and 1 of a four-cycle

@@ -1,0 +1,177 @@
+=========================
+cody-lss design review
+=========================
+
+The plan was reviewed against the requirements before design work began, and
+the specification was reviewed a second time against the same requirements.
+Each row below is a failing case that was shown on the plan, the fix that the
+specification carries, and the test or run that covers it. Runs named
+``test=...`` are runs of the top-level testbench.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 30 21
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Cold line cache at a frame start. The refill address is known only at
+       the frame's first beat, and the first pixels reach a partition long
+       before their window rows are in, so they would be scored against the
+       wrong image. A NoC stall of two row times in mid-frame does the same.
+     - serious
+     - Slot tags (frame parity, row) and filled flags. The dispatch holds each
+       row's first pixel until every in-image row of its window is filled.
+     - ``test=frames`` (two images back to back, every probability compared),
+       ``test=stress`` (long NoC stalls)
+   * - 2
+     - Bank access rate. Four-entry queues with only the head bidding gave 80
+       to 82 cycles a pixel in a queue model, over the limit of 69, because the
+       four-cycle credit loop leaves no entry for conflicts.
+     - serious
+     - Eight entries a lane, the four oldest bid, one grant to a lane a cycle.
+     - Cycle model on four pose sets (at most 66), ``test=workload``
+       (cycles_per_pixel at most 69)
+   * - 3
+     - Lane collisions. An issue order keyed to the tap index or the row offset
+       lets the two lanes of a partition want one bank in every phase.
+     - moderate
+     - Issue order keyed to row parity. The bank number holds the row parity,
+       so the lanes cannot meet.
+     - Assertion in ``lss_part`` on every run
+   * - 4
+     - ``rst_n`` alone with reads outstanding. After the reset a new AR with
+       the same ID would take the old beats as the new row's data, and a
+       waiting AR would be withdrawn.
+     - serious
+     - ``noc_rst_n`` alone resets the read tracker. After ``rst_n`` alone the
+       owed beats are accepted and discarded before any new AR, and a waiting
+       AR stays.
+     - ``test=reset_core``
+   * - 5
+     - ``rst_n`` cleared the through-bus stations, so a lifter reset lost NPU
+       beats.
+     - serious
+     - The stations take ``npu_w_rst_n`` only.
+     - ``test=reset_core``, ``test=reset_npu_prob`` (every bus beat checked)
+   * - 6
+     - Per-frame registers had no commit point, so a frame could start with
+       coefficients of two cameras, and after ``rst_n`` alone the partitions'
+       copies were empty while the registers read back old values.
+     - moderate
+     - Pending and committed sets. The top sends the committed set to all
+       partitions at each frame start, before the first pixel.
+     - ``test=frames``, ``test=reset_core``
+   * - 7
+     - The network's softmax is in base e. A base-two sum without scaling gives
+       softmax(s ln 2).
+     - moderate
+     - Scores are multiplied by log2(e) before the online pass.
+     - Model against a floating-point softmax on every vector (within one LSB)
+   * - 8
+     - The count of taps outside the window had no path to the registers.
+     - minor
+     - Partition status port ``sts_`` and OUTSIDE_COUNT.
+     - ``test=outside``
+   * - 9
+     - ``LANES`` set only in the partition cannot size the crossbar, so L = 1
+       leaves request inputs undriven.
+     - moderate
+     - One header defines ``LSS_LANES`` for both levels, and the crossbar is
+       built for 4 x L lanes.
+     - Trial synthesis at L = 1 and L = 2
+   * - 10
+     - Case analysis of ``scan_en`` = 1 holds every clock gate's enable, so the
+       flow would repair no hold on gated registers in shift mode.
+     - moderate
+     - The flow times one SDC with ``scan_en`` free; only sign-off modes use
+       case analysis.
+     - Sign-off in shift mode at both levels
+   * - 11
+     - The through-bus did not fit an 8 um gap row.
+     - serious
+     - Gap row of about 24 um with the bus on M4 and M6, widened toward 48 um
+       if the top's first global route overflows there.
+     - Top global route with no overflow in the gap row
+   * - 12
+     - Partition area. The plan's partition size gave 66% utilization, not 62%.
+     - moderate
+     - Core area derived as cell area over 0.62 plus macros and halos.
+     - Floorplan check of utilization at each level
+   * - 13
+     - Choosing L nearest 65,000 cells could pick L = 1, which limits the SoC
+       to four cameras.
+     - moderate
+     - No change. The requirements accept L = 1 or 2 once trial synthesis is
+       in. The choice and its rate limit are recorded.
+     - Trial synthesis record
+   * - 14
+     - A flop in front of the macro pins would move the read one edge later and
+       the tap to edge 7.
+     - minor
+     - E2 is the SRAM's own input register, driven straight from the arbiter.
+     - Bank latency check (at most six cycles), placed timing of E1 to E2
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 30 21
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A new frame's set reached the partitions while the last pixels of the
+       previous frame were still being scored, so those pixels used the next
+       camera's pose.
+     - serious
+     - A frame's first beat is held until every pixel of the previous frame
+       has left the block.
+     - ``test=frames`` (second frame's first beat right behind the first)
+   * - 16
+     - After ``rst_n`` alone the stream source keeps a mid-frame beat valid,
+       while the block waits for a frame start behind it, so both wait for
+       ever.
+     - serious
+     - After the reset, beats are accepted and discarded until one with
+       ``feat_tuser``.
+     - ``test=reset_core``
+   * - 17
+     - ``noc_rst_n`` alone in mid-row left a row requested but never filled,
+       which hung the frame.
+     - serious
+     - The reset marks every requested and unfilled row as not requested, and
+       those rows are read again.
+     - ``test=reset_noc``
+   * - 18
+     - The online sum depends on the order in which samples complete, so bank
+       conflicts and NoC timing could change a probability.
+     - moderate
+     - The online pass reads the score buffer in bin order after the pixel's
+       last score is written.
+     - ``test=stress`` (random stalls, every probability bit-exact)
+   * - 19
+     - A frame could run on another camera's set, or on reset values, when a
+       commit came late, early or twice.
+     - moderate
+     - A commit serves exactly one frame. A frame's first beat waits for a
+       waiting commit, a second commit is refused with COMMIT_OVERRUN, and
+       ``ctrl_rst_n`` clears a waiting commit.
+     - ``test=commit``
+   * - 20
+     - ``rst_n`` alone withdrew a probability beat that the sink had not taken,
+       against AXI4-Stream's rule.
+     - moderate
+     - The output register is cleared only by ``prob_rst_n``, an interface
+       reset shared with the sink.
+     - ``test=reset_core`` (beat held by the sink across the reset)

@@ -1,0 +1,156 @@
+===========
+Cycle model
+===========
+
+The cycle model (``model/cycle_model.py``) runs the tap traffic of two rows
+through a model of the lanes, the crossbar queues and arbiters, the request
+credits and the refill writes, and reports cycles per pixel. The taps come
+from the bit-exact warp of the reference model, so the bank pattern is the
+one the RTL will see.
+
+Model
+=====
+
+Pixels are dealt to partition x mod 4, and lane l of a partition scores bins
+l, l + L and so on. A lane starts a sample at phase 0 of the shared
+four-cycle phase counter, when it holds a free sample slot (eight a lane)
+and the pixel has arrived. It issues at most one tap a cycle, only taps that
+are inside, with even-row taps in phases 0 and 1 and odd-row taps in phases 2
+and 3 for lane 0, and the reverse for lane 1. The next sample starts at the
+next phase 0 after the last tap of the current one has issued, so a sample
+that misses its frame costs a whole frame.
+
+Every tap needs a request credit (eight at reset). A tap issued in cycle c
+bids from cycle c + 2. A grant in cycle g returns the credit for issue in
+cycle g + 2 and the tap to the lane in cycle g + 5. The four oldest entries
+of each lane bid, each bank grants the bidder with the lowest queue
+position, with round robin among lanes at equal position, and a lane takes
+only its oldest granted entry. A bank whose grant is refused idles. A
+refill beat blocks its bank for the cycle. The refill is one beat a cycle in
+bursts of eight, one burst every 448 cycles (1.8% of the cycles), with beat
+c of a row in bank 4 x row[0] + c mod 4.
+
+The score is taken four cycles after the last tap returns, which frees the
+sample slot. The softmax takes 32 cycles a pixel in partition order, and
+the pixel slot (two a partition) is returned to the top two cycles later.
+The top deals pixels in raster order, five stream cycles apart, and a pixel
+reaches its partition 21 cycles after it is dealt.
+
+The line cache is warm, so the dispatch never waits for a row. Left out are
+the NoC, the probability stream (always ready), the output buffer, and the
+score buffer write port (taken as never busy). OFF is chosen for each set to
+put the most taps of the two rows inside the window.
+
+The figure is the cycle in which the last pixel's softmax ends, divided by
+the 720 pixels, so it includes the start-up of about 60 cycles.
+
+Pose sets
+=========
+
+The camera has fx = fy = 180, cx = 180 and cy = 116, and bin d is at
+0.5 (d + 1) m.
+
+=========  ===============================================
+Set        Motion from the previous frame
+=========  ===============================================
+forward    1.0 m forward
+turn       1 degree yaw and 0.5 m forward
+lateral    0.3 m sideways
+still      none
+=========  ===============================================
+
+Results
+=======
+
+Rows 0 and 1 (the rows of the testbench workload), refill spread:
+
+=========  ====  ======  ==========  ==========
+Set        OFF   Inside  L = 2       L = 1
+=========  ====  ======  ==========  ==========
+forward    2     80.6%   60.83       112.11
+turn       0     83.2%   61.22       112.09
+lateral    -1    98.6%   **72.71**   112.50
+still      -1    100%    65.40       112.11
+=========  ====  ======  ==========  ==========
+
+Rows 115 and 116, where forward motion and the turn put nearly every tap in
+the window:
+
+=========  ====  ======  ==========  ==========
+Set        OFF   Inside  L = 2       L = 1
+=========  ====  ======  ==========  ==========
+forward    -1    100%    **71.18**   112.84
+turn       -1    99.5%   **70.57**   112.66
+lateral    -1    98.6%   **70.00**   112.41
+still      -1    100%    64.85       112.11
+=========  ====  ======  ==========  ==========
+
+At L = 2 the block is above 66 cycles a pixel, and also above the 69 of the
+specification, whenever nearly every tap is inside and the tap position
+moves with the bin. The still set is just below the limit. Its taps move
+only between two columns, because the floored reciprocal puts u_fix one LSB
+below the column (f_u = 255) for the bins where 2^38 / p_2 is not exact.
+L = 1 is about 112 in every set, well under 138.
+
+Cause
+=====
+
+At L = 2 the eight lanes can ask for eight taps a cycle from eight banks, so
+the banks must be busy about 85% of the time to reach 66. The partitions
+work on different bins at any one time, their taps collide on the banks,
+and the queues fill. Once a lane has a backlog, its older entries have the
+lowest queue position at several banks at once, so several banks grant it
+in the same cycle. The lane takes one and the others idle, although another
+lane was waiting for them. In the lateral set at rows 0 and 1, 86,520 grants
+are refused over 52,350 cycles, about one bank cycle in five. The backlog
+then runs the lanes out of credits (33,442 stalled issue cycles), and a
+stalled tap pushes its sample into the next phase frame.
+
+The detail that decides it is that a bank whose grant is refused idles. The
+other parameters change little:
+
+======================================================  =========  =======
+Lateral set, rows 0 and 1, L = 2                        cycles/px  Options
+======================================================  =========  =======
+as specified                                            72.71
+16 credits a lane                                       72.08      ``--credits 16``
+all eight entries bid                                   70.94      ``--bidders 8``
+two oldest entries bid                                  73.25      ``--bidders 2``
+two samples in issue at once                            71.07      ``--lookahead 2``
+refill in one block of 360 beats a row                  70.01      ``--refill clustered``
+no phase rule                                           70.40      ``--no-phase-rule``
+age taken as cycles in the queue, not queue position    80.20      ``--age time``
+refused banks offered again to lanes without a grant    61.46      ``--passes 2``
+======================================================  =========  =======
+
+Age must be the queue position. Taken as the time an entry has waited, it
+favours a backlogged lane at even more banks, and every set is above 66
+(68 to 82 cycles a pixel).
+
+With the second grant pass every set is at or below 64 cycles a pixel at
+L = 2 (forward 58.08, turn 58.13, lateral 61.46 and still 60.15 at rows 0
+and 1, and at most 63.80 at rows 115 and 116). The second pass puts the
+lanes' accept select in front of the bank's fallback select, which lengthens
+the path from the queues to the SRAM input register (E1 to E2).
+
+Decision
+========
+
+The specification now carries the second grant pass, and the script's
+default is two passes. With it, rows 0 and 1 give forward 58.08, turn 58.13,
+lateral 61.46 and still 60.15 cycles a pixel at L = 2, and rows 115 and 116
+give at most 63.80 (turn). Every set is at or below 66. The cost is logic
+depth on the E1 to E2 hop, which placed timing of the crossbar has to show.
+
+Commands
+========
+
+.. code-block:: text
+
+   python3 model/cycle_model.py
+   python3 model/cycle_model.py --row 115
+   python3 model/cycle_model.py --sets lateral --lanes 2 --passes 1
+
+The script prints a line a set and lane count, and exits with status 1 when
+a set is above 66 cycles a pixel at L = 2. Each run takes about 5 s a set
+and lane count.
