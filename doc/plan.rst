@@ -234,16 +234,22 @@ A lane sends a request only with a credit for its queue. It holds eight at
 reset, and one returns when an entry is granted. Each lane's four oldest
 entries bid, and an entry's age is its position in its queue. Each bank
 grants the oldest bidder, round robin among lanes of equal age, and a lane
-takes at most one grant a cycle (its oldest) because its return port carries
-one tap. A second pass in the same cycle offers every bank whose grant was
-refused to the lanes that have no grant yet, by the same rule. A bank that a
-refill write takes grants nothing that cycle.
+takes up to two grants a cycle (its two oldest). A bank drives its macro
+from its grant before the lane's choice is known, so a refused grant becomes a
+read whose data is dropped. A lane's return port carries one tap a cycle, so
+a second accepted tap waits in a two-entry spill queue beside the lane's E4
+return register. A lane accepts a second grant only when its spill entries
+plus the second grants that it accepted in the two cycles before are fewer
+than two, so the queue never overflows. A bank that a refill write takes
+grants nothing that cycle.
 
-The second pass is needed for the rate. In the cycle model a lane with a
-backlog is the oldest bidder at several banks at once, and with one pass the
-banks it refuses stay idle, about one bank cycle in five. One pass gave 70 to
-73 cycles a pixel on three of the four pose sets, and two passes gave at most
-64 (cycle model run record).
+The second grant is needed for the rate. In the cycle model a lane with a
+backlog is the oldest bidder at several banks at once. With one grant a lane,
+the banks that it refuses are lost, about one bank cycle in five, and three of
+the four pose sets took 70 to 73 cycles a pixel. With two grants and the
+two-entry spill queue every set is at or below 66 (cycle model run record).
+The lane's choice drives only the drop flags, the queues and the credits, not
+the macro pins, so the E1 to E2 hop is no longer than with one grant.
 
 Each returned tap carries its request's tag, so the lane assembles samples in
 any order. Lane 0 issues its even-row taps in phases 0 and 1 of a four-cycle
@@ -376,3 +382,33 @@ The top writes all fifteen ``cfg_`` words at each frame start before the
 frame's first pixel. Pixels reach a partition in the order of its columns, and
 it returns their probabilities in the same order. The top collects them in
 pixel order, partition x mod 4 for pixel x.
+
+Partition budgets
+=================
+
+Every data port of the partition is registered on both sides, so its budget
+is the time that the top spends between its own flop and the partition pin.
+The figures are taken at SS (0.63 V, 100 C) with the 5% late derate, and
+apply to all four placements.
+
+=========================================================  ========  =========
+Part of the top's share                                    Input     Output
+=========================================================  ========  =========
+clock to QN of the top's SDFHx1, driving one buffer        59 ps
+wire of up to 200 um on M5 to M7, repeated, one BUFx4      100 ps    100 ps
+setup of the top's capturing SDFHx1                                  28 ps
+budget (rounded up)                                        160 ps    130 ps
+=========================================================  ========  =========
+
+With the 20 ps setup uncertainty this leaves the partition 534 ps from an
+input pin to its port register and 564 ps from its port register to an
+output pin. The minimum delay is 0 on both sides, since the top's flop and the
+partition's flop sit on one clock tree and hold is closed flat.
+
+The scan ports are not registered at the top: ``scan_in`` and ``scan_out``
+of each partition go straight to top ports on the south edge, up to 400 um
+away (120 ps repeated). The top gives the tester 20% of the period at its
+ports, and each partition takes 40% of the period for its scan ports
+(286 ps at 0.714 ns and 2 ns in shift mode), which covers the tester's 143 ps
+and the top's wire. ``scan_en`` carries the same budget in the flow, where it
+is left free.

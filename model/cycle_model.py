@@ -55,6 +55,7 @@ class Lane:
         self.free_slots = list(range(SAMPLE_SLOTS))
         self.credits = credits
         self.queue = []
+        self.spill_queue = []
 
 
 class Slot:
@@ -85,6 +86,9 @@ def simulate(pixels, lanes, options, refill_parity=0):
     end = 0
 
     round_robin = [0] * BANKS
+    returning = collections.defaultdict(list)
+    spill = [0] * total_lanes
+    last_double = [[-10, -10] for _ in range(total_lanes)]
     stats = collections.Counter()
     queue_peak = 0
     slots = {}
@@ -168,15 +172,20 @@ def simulate(pixels, lanes, options, refill_parity=0):
                 position = next(k for k, entry in enumerate(lane_list[n].queue) if entry[0] == bank)
                 offers[n].append((position, bank))
             for n, granted in offers.items():
-                position, bank = min(granted)
-                stats["refused"] += len(granted) - 1
                 lane = lane_list[n]
-                entry = lane.queue[position]
-                accepted.add((n, position))
-                round_robin[bank] = (n + 1) % total_lanes
-                stats["grants"] += 1
-                events[now + GRANT_TO_CREDIT].append(("credit", n))
-                events[now + GRANT_TO_TAP].append(("tap", n, entry[1]))
+                take = 1
+                # a second grant only when the spill register is sure to be free
+                if options.accept == 2 and len(granted) > 1 and spill[n] + sum(now - d <= 2 for d in last_double[n]) < options.spill:
+                    take = 2
+                    last_double[n] = last_double[n][1:] + [now]
+                stats["refused"] += len(granted) - take
+                for position, bank in sorted(granted)[:take]:
+                    entry = lane.queue[position]
+                    accepted.add((n, position))
+                    round_robin[bank] = (n + 1) % total_lanes
+                    stats["grants"] += 1
+                    events[now + GRANT_TO_CREDIT].append(("credit", n))
+                    returning[now + 2].append((n, entry[1]))
                 queue_peak = max(queue_peak, len(lane.queue))
             # a later pass offers the refused banks to lanes still without a grant
             taken = {min(granted)[1] for granted in offers.values()}
@@ -185,6 +194,18 @@ def simulate(pixels, lanes, options, refill_parity=0):
             bids = {bank: bidders for bank, bidders in bids.items() if bidders}
         for n, position in sorted(accepted, reverse=True):
             lane_list[n].queue.pop(position)
+
+        # return select with one spill register a lane
+        arrivals = collections.defaultdict(list)
+        for n, slot_id in returning.pop(now, []):
+            arrivals[n].append(slot_id)
+        for n in range(total_lanes):
+            waiting = lane_list[n].spill_queue + arrivals.get(n, [])
+            if waiting:
+                events[now + GRANT_TO_TAP - 2].append(("tap", n, waiting[0]))
+            lane_list[n].spill_queue = waiting[1:]
+            spill[n] = len(lane_list[n].spill_queue)
+            assert spill[n] <= options.spill, "spill register overflow"
 
         # tap issue
         for n, lane in enumerate(lane_list):
@@ -247,7 +268,9 @@ def main():
     parser.add_argument("--refill", default="spread", choices=["spread", "clustered", "none"])
     parser.add_argument("--bidders", type=int, default=4)
     parser.add_argument("--credits", type=int, default=REQUEST_CREDITS)
-    parser.add_argument("--passes", type=int, default=2)
+    parser.add_argument("--passes", type=int, default=1)
+    parser.add_argument("--accept", type=int, default=2, choices=[1, 2])
+    parser.add_argument("--spill", type=int, default=2)
     parser.add_argument("--age", default="position", choices=["position", "time"])
     parser.add_argument("--lookahead", type=int, default=1)
     parser.add_argument("--no-phase-rule", dest="phase_rule", action="store_false")

@@ -136,11 +136,30 @@ the path from the queues to the SRAM input register (E1 to E2).
 Decision
 ========
 
-The specification now carries the second grant pass, and the script's
-default is two passes. With it, rows 0 and 1 give forward 58.08, turn 58.13,
-lateral 61.46 and still 60.15 cycles a pixel at L = 2, and rows 115 and 116
-give at most 63.80 (turn). Every set is at or below 66. The cost is logic
-depth on the E1 to E2 hop, which placed timing of the crossbar has to show.
+A second grant pass fits the rate but lengthens the E1 to E2 hop, because
+the lanes' choice then steers the banks' second selection. The crossbar
+already drives its macros before the lanes choose (a refused grant is a
+dropped read), so a lane can instead accept its two oldest grants in one
+cycle, with a small spill queue for the second tap beside its E4 register.
+The lane's choice then reaches only drop flags, queues and credits. The
+specification carries this scheme. A lane takes a second grant only when its
+spill entries plus the second grants of the two cycles before are fewer than
+the queue's depth.
+
+=========================  ==========  ==========  ==========  ==========
+L = 2, cycles a pixel      forward     turn        lateral     still
+=========================  ==========  ==========  ==========  ==========
+one grant, rows 0 and 1    60.83       61.22       72.71       65.40
+spill depth 1, rows 0-1    59.42       59.02       67.02       61.71
+spill depth 2, rows 0-1    57.22       57.80       62.11       59.87
+spill depth 2, rows 115-6  64.13       63.70       65.74       59.86
+spill depth 3, rows 115-6  62.17       61.52       64.26       58.93
+=========================  ==========  ==========  ==========  ==========
+
+Depth two is the smallest that keeps every set at or below 66, and is the
+script's default (``--accept 2 --spill 2``). Depth three would leave more
+room at 2,088 more flip-flops. The model still takes each accepted grant's
+credit back at once.
 
 Commands
 ========
@@ -149,7 +168,7 @@ Commands
 
    python3 model/cycle_model.py
    python3 model/cycle_model.py --row 115
-   python3 model/cycle_model.py --sets lateral --lanes 2 --passes 1
+   python3 model/cycle_model.py --accept 1 --sets lateral
 
 The script prints a line a set and lane count, and exits with status 1 when
 a set is above 66 cycles a pixel at L = 2. Each run takes about 5 s a set
