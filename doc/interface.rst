@@ -180,7 +180,9 @@ Offset      Name              Access  Reset        Description
 ==========  ================  ======  ===========  ==============================
 
 STATUS: bit 0 CORE_RESET (the core is in ``rst_n``), bit 1 FRAME_ACTIVE (a
-frame has started and not all of its accepted pixels have left), bit 2
+frame has started, and its pixel (359, 231) or another pixel that it accepted
+has not yet left; a frame that a new ``feat_tuser`` cuts short stays active
+until the next frame starts), bit 2
 COMMIT_WAITING, bit 3 NOC_OWED (read beats are owed).
 
 IRQ_STATUS bits, each set by its event and cleared by writing 1:

@@ -1,0 +1,96 @@
+  // test vectors of up to three cases at once
+  localparam logic [255:0] UNREAD = {8{32'hDEC0ADDE}};
+
+  logic [255:0] feat_mem [SLOTS * MAX_PIXELS * 5];
+  logic [255:0] prob_mem [SLOTS * MAX_PIXELS * 4];
+  logic [255:0] prev_mem [SLOTS * PREV_WORDS];
+  logic [31:0] outside_mem [SLOTS * MAX_PIXELS];
+  logic [31:0] regs_mem [SLOTS * REG_WORDS];
+  logic [31:0] info_mem [SLOTS * 3];
+
+  string case_name [SLOTS] = '{default: ""};
+  bit case_loaded [SLOTS] = '{default: 1'b0};
+  int case_pixels [SLOTS] = '{default: 0};
+  logic [31:0] image_base [SLOTS] = '{default: '0};
+  logic [31:0] image_stride [SLOTS] = '{default: '0};
+
+  function automatic bit file_present(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic longint unsigned image_end(int slot);
+    return longint'(image_base[slot]) + longint'(image_stride[slot]) * HEIGHT;
+  endfunction
+
+  function automatic bit images_overlap(int slot);
+    for (int other = 0; other < SLOTS; other++)
+      if (other != slot && case_loaded[other] &&
+          longint'(image_base[slot]) < image_end(other) && longint'(image_base[other]) < image_end(slot))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // a missing or short file ends the run, so that no check is skipped quietly
+  task automatic load_case(input int slot, input string name);
+    string folder;
+    string files [6];
+    int pixels;
+
+    folder = {"tests/cases/", name, "/"};
+    files = '{"info.hex", "regs.hex", "prev.hex", "feat.hex", "prob.hex", "outside.hex"};
+    foreach (files[i])
+      if (!file_present({folder, files[i]})) begin
+        fail($sformatf("missing test vector file %s%s", folder, files[i]));
+        finish_run();
+      end
+
+    for (int i = 0; i < 3; i++) info_mem[slot * 3 + i] = UNREAD[31:0];
+    $readmemh({folder, "info.hex"}, info_mem, slot * 3, slot * 3 + 2);
+    pixels = int'(info_mem[slot * 3]);
+    if (info_mem[slot * 3 + 2] === UNREAD[31:0] || pixels < 1 || pixels > MAX_PIXELS) begin
+      fail($sformatf("%sinfo.hex gives %0d pixels", folder, pixels));
+      finish_run();
+    end
+
+    regs_mem[slot * REG_WORDS + REG_WORDS - 1] = UNREAD[31:0];
+    prev_mem[slot * PREV_WORDS + PREV_WORDS - 1] = UNREAD;
+    feat_mem[slot * MAX_PIXELS * 5 + pixels * 5 - 1] = UNREAD;
+    prob_mem[slot * MAX_PIXELS * 4 + pixels * 4 - 1] = UNREAD;
+    outside_mem[slot * MAX_PIXELS + pixels - 1] = UNREAD[31:0];
+
+    $readmemh({folder, "regs.hex"}, regs_mem, slot * REG_WORDS, slot * REG_WORDS + REG_WORDS - 1);
+    $readmemh({folder, "prev.hex"}, prev_mem, slot * PREV_WORDS, slot * PREV_WORDS + PREV_WORDS - 1);
+    $readmemh({folder, "feat.hex"}, feat_mem, slot * MAX_PIXELS * 5, slot * MAX_PIXELS * 5 + pixels * 5 - 1);
+    $readmemh({folder, "prob.hex"}, prob_mem, slot * MAX_PIXELS * 4, slot * MAX_PIXELS * 4 + pixels * 4 - 1);
+    $readmemh({folder, "outside.hex"}, outside_mem, slot * MAX_PIXELS, slot * MAX_PIXELS + pixels - 1);
+
+    if (regs_mem[slot * REG_WORDS + REG_WORDS - 1] === UNREAD[31:0] ||
+        prev_mem[slot * PREV_WORDS + PREV_WORDS - 1] === UNREAD ||
+        feat_mem[slot * MAX_PIXELS * 5 + pixels * 5 - 1] === UNREAD ||
+        prob_mem[slot * MAX_PIXELS * 4 + pixels * 4 - 1] === UNREAD ||
+        outside_mem[slot * MAX_PIXELS + pixels - 1] === UNREAD[31:0]) begin
+      fail($sformatf("a file in %s is shorter than %0d pixels", folder, pixels));
+      finish_run();
+    end
+
+    case_name[slot] = name;
+    case_pixels[slot] = pixels;
+    image_base[slot] = regs_mem[slot * REG_WORDS + 15] & 32'hFFFF_FF00;
+    image_stride[slot] = regs_mem[slot * REG_WORDS + 16] & 32'hFFFF_FF00;
+    if (image_stride[slot] < WIDTH * 32) begin
+      fail($sformatf("%sregs.hex gives PREV_STRIDE 0x%08h, below one row", folder, image_stride[slot]));
+      finish_run();
+    end
+
+    // the NoC model tells the images apart by address, so a case whose image
+    // would overlap another is moved; PREV_BASE changes no result
+    case_loaded[slot] = 1'b1;
+    if (images_overlap(slot) || image_end(slot) > 64'h1_0000_0000)
+      image_base[slot] = 32'h4000_0000 + 32'(slot) * 32'h0800_0000;
+    note($sformatf("case %s in slot %0d: %0d pixels, image at 0x%08h, stride 0x%0h",
+                   name, slot, pixels, image_base[slot], image_stride[slot]));
+  endtask
