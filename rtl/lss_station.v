@@ -5,18 +5,15 @@ module lss_station (
   input  [511:0] in_data,
   input          scan_en,
   output         out_valid,
-  output         out_clear_n,
   output [511:0] out_data
 );
 
   reg         valid;
-  reg         clear_n;
   reg [511:0] data;
   wire        data_clk;
 
   always @(posedge clk) begin
     valid <= in_valid & in_clear_n;
-    clear_n <= in_clear_n;
   end
 
   // data is only loaded with a valid word
@@ -31,7 +28,6 @@ module lss_station (
     data <= in_data;
 
   assign out_valid = valid;
-  assign out_clear_n = clear_n;
   assign out_data = data;
 
 endmodule
