@@ -1,0 +1,139 @@
+include tools/tools.mk
+
+THREADS ?= 4
+PYTHON ?= python3
+export THREADS
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT SLVT
+VT_TAG_LVT := L
+VT_TAG_SLVT := SL
+corner_libs = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export PLATFORM_DIR
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
+export CELL_LIBS := $(call corner_libs,SS)
+
+# The platform bars the smallest cells to ease congestion. DFFHQx4 and the
+# falling-edge, set-reset and latch flops have no scan twin, and the scan
+# flops themselves go in after the floorplan.
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* SDF*
+
+# Repairs in layout buffer with LVT alone, which kept SLVT under a quarter
+# of the cells (26% with SLVT buffers at the partition's placement).
+LAYOUT_DONT_USE := $(DONT_USE) BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL HB*_ASAP7_75t_SL
+
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL_INCLUDES := $(wildcard rtl/*.vh)
+
+# partition
+lss_part_RTL := $(call design_files,designs/lss_part.json)
+lss_part_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+lss_part_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+lss_part_BLACKBOXES :=
+lss_part_SYNTH_RTL := $(lss_part_RTL)
+lss_part_CLOCKS := clk
+lss_part_PLACE := PLACE_DENSITY=0.70 SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SCAN_CHAINS=8 SCAN_FIRST=0
+
+# top, with the partition as a macro of its placed abstract
+cody_lss_RTL := $(call design_files,design.json)
+cody_lss_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib build/lss_part/lss_part_slow.lib
+cody_lss_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef build/lss_part/lss_part.lef
+cody_lss_BLACKBOXES := lss_part
+cody_lss_SYNTH_RTL := $(cody_lss_RTL)
+cody_lss_CLOCKS := clk ctrl_clk
+cody_lss_PLACE := PLACE_DENSITY=0.65 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SCAN_CHAINS=8 SCAN_FIRST=32
+
+level_env = LEVEL=$(1) LEVEL_DIR=build/$(1) DESIGN_TOP=$(1) FLOW_SDC=constraints/$(1).flow.sdc \
+    MACRO_LIBS="$($(1)_MACRO_LIBS)" MACRO_LEFS="$($(1)_MACRO_LEFS)"
+
+# A stage's .inputs file is rewritten only when the content of its inputs
+# or settings changes, so make redoes a stage only then.
+track = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new && \
+    { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+define level_stages
+build/$(1)/1_synth.inputs: $$($(1)_SYNTH_RTL) $$(RTL_INCLUDES) constraints/$(1).sdc constraints/$(1).flow.sdc \
+        tools/synth.tcl $$($(1)_MACRO_LIBS) FORCE
+	@$$(call track,"$$(DONT_USE)" "$$(CELL_LIBS)")
+build/$(1)/1_synth.v: build/$(1)/1_synth.inputs
+	$$(call level_env,$(1)) RTL_FILES="$$($(1)_SYNTH_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	    $$(SYNTHESIZE) > build/$(1)/1_synth.log 2>&1
+
+build/$(1)/2_floorplan.inputs: build/$(1)/1_synth.v flow/setup.tcl flow/$(1)/floorplan.tcl flow/scan_swap.tcl \
+        constraints/$(1).sdc $$($(1)_MACRO_LEFS) FORCE
+	@$$(call track)
+build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.inputs
+	$$(call level_env,$(1)) $$(LAYOUT) flow/$(1)/floorplan.tcl > build/$(1)/2_floorplan.log 2>&1
+
+build/$(1)/3_pdn.inputs: build/$(1)/2_floorplan.odb flow/setup.tcl flow/$(1)/pdn.tcl FORCE
+	@$$(call track)
+build/$(1)/3_pdn.odb: build/$(1)/3_pdn.inputs
+	$$(call level_env,$(1)) $$(LAYOUT) flow/$(1)/pdn.tcl > build/$(1)/3_pdn.log 2>&1
+
+build/$(1)/4_place.inputs: build/$(1)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
+        constraints/$(1).sdc FORCE
+	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE))
+build/$(1)/4_place.odb: build/$(1)/4_place.inputs
+	$$(call level_env,$(1)) $$($(1)_PLACE) DONT_USE="$$(LAYOUT_DONT_USE)" $$(LAYOUT) flow/place.tcl > build/$(1)/4_place.log 2>&1
+endef
+$(eval $(call level_stages,lss_part))
+$(eval $(call level_stages,cody_lss))
+
+# partition abstract from its placement, one session a corner so that each
+# view keeps its own clock to output
+PART_VIEWS := build/lss_part/lss_part_slow.lib build/lss_part/lss_part_typical.lib build/lss_part/lss_part_fast.lib
+VIEW_CORNER_slow := SS
+VIEW_CORNER_typical := TT
+VIEW_CORNER_fast := FF
+build/lss_part/lss_part.lef: build/lss_part/4_place.odb flow/abstract.tcl
+	$(call level_env,lss_part) $(LAYOUT) flow/abstract.tcl > build/lss_part/abstract.log 2>&1
+build/lss_part/lss_part_%.lib: build/lss_part/4_place.odb flow/abstract.tcl constraints/lss_part.sdc constraints/lss_part.view.sdc
+	$(call level_env,lss_part) CELL_LIBS="$(call corner_libs,$(VIEW_CORNER_$*))" VIEW=$* \
+	    $(LAYOUT) flow/abstract.tcl > build/lss_part/abstract_$*.log 2>&1
+
+# checks on the flow's results
+SIGNOFF ?= signoff
+LEVELS := lss_part cody_lss
+
+verify:
+	$(SIGNOFF) run signoff/lss_part.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/cody_lss.toml --only lock,design,bench
+
+early: $(addprefix early-,$(LEVELS))
+early-%: build/%/4_place.odb
+	$(SIGNOFF) run signoff/$*.toml --early build/$*/4_place.def
+
+rules: $(addprefix rules-,$(LEVELS))
+rules-%: build/%/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py $* build/$*/4_place.def $(CELL_LEFS) $($*_MACRO_LEFS)
+rules-selftest: build/lss_part/4_place.odb
+	scripts/test_check_floorplan.sh build/lss_part/4_place.def $(CELL_LEFS) $(lss_part_MACRO_LEFS)
+
+equiv: $(addprefix equiv-,$(LEVELS))
+equiv-%: build/%/4_place.odb
+	LEVEL=$* MACRO_LIBS="$($*_MACRO_LIBS)" RTL_FILES="$($*_RTL)" BLACKBOXES="$($*_BLACKBOXES)" \
+	    CLOCKS="$($*_CLOCKS)" $(PROVE_NETLIST) $* build/$*/4_place.v
+
+# continuous integration: every check runs, and any failure fails the run
+ci:
+	$(MAKE) -k verify part top early rules rules-selftest equiv
+
+.PHONY: all part top synth floorplan pdn place abstract clean verify early rules rules-selftest equiv ci FORCE
+all: part top
+part: build/lss_part/4_place.odb abstract
+top: build/cody_lss/4_place.odb
+synth: build/lss_part/1_synth.v build/cody_lss/1_synth.v
+floorplan: build/lss_part/2_floorplan.odb build/cody_lss/2_floorplan.odb
+pdn: build/lss_part/3_pdn.odb build/cody_lss/3_pdn.odb
+place: build/lss_part/4_place.odb build/cody_lss/4_place.odb
+abstract: build/lss_part/lss_part.lef $(PART_VIEWS)
+
+clean:
+	rm -rf build/lss_part build/cody_lss

@@ -1,0 +1,2 @@
+set timing_mode flow
+source constraints/lss_part.sdc

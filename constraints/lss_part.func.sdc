@@ -1,0 +1,2 @@
+set timing_mode func
+source constraints/lss_part.sdc

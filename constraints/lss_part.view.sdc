@@ -1,0 +1,2 @@
+set timing_mode view
+source constraints/lss_part.sdc

@@ -1,0 +1,128 @@
+source flow/setup.tcl
+read_verilog $level_dir/1_synth.v
+link_design cody_lss
+read_sdc $::env(FLOW_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+proc snap {value pitch} {
+    return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
+}
+
+# outline: partitions north and south, the line cache between them
+set partition [$db findMaster lss_part]
+set part_width [microns [$partition getWidth]]
+set part_height [microns [$partition getHeight]]
+set ram [$db findMaster fakeram7_256x256]
+set ram_width [microns [$ram getWidth]]
+set ram_height [microns [$ram getHeight]]
+set margin 1.08
+set channel 10.8
+set spacing 5.4
+set column 10.0
+set crossbar 75.0
+set gap_row 24.0
+set row 0.27
+set site 0.054
+set m4_pitch 0.048
+
+set core_width [snap [expr {2 * $part_width + $channel}] [expr {20 * $site}]]
+set core_height [snap [expr {2 * $part_height + 2 * $spacing + 2 * $ram_height + $gap_row}] $row]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "die %.2f x %.2f um, %.2f:1" $die_width $die_height [expr {$die_width / $die_height}]]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+    -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# scan flops go in before the regions take their members
+source flow/scan_swap.tcl
+
+# partitions, one abstract in four orientations, each with its request and
+# return pins on the edge that faces the line cache, near the middle
+set north [expr {$margin + $core_height - $part_height}]
+set east [expr {$margin + $core_width - $part_width}]
+place_macro -macro_name u_part0 -location [list $margin $north] -orientation R0
+place_macro -macro_name u_part1 -location [list $east $north] -orientation MY
+place_macro -macro_name u_part2 -location [list $margin $margin] -orientation MX
+place_macro -macro_name u_part3 -location [list $east $margin] -orientation R180
+
+# banks: two upright macros facing across the bank's logic column, bank
+# rows north (banks 0 to 3) and south (4 to 7) of the through-bus gap row,
+# two banks on each side of the crossbar column
+set center [expr {$die_width / 2}]
+set bank_width [expr {2 * $ram_width + $column}]
+set south_row [snap [expr {$margin + $part_height + $spacing}] $m4_pitch]
+set north_row [snap [expr {$south_row + $ram_height + $gap_row}] $m4_pitch]
+set bank_left {}
+foreach bank {0 1 2 3 4 5 6 7} {
+    set place [expr {$bank % 4}]
+    if {$place < 2} {
+        set left [expr {$center - $crossbar / 2 - (2 - $place) * $bank_width}]
+    } else {
+        set left [expr {$center + $crossbar / 2 + ($place - 2) * $bank_width}]
+    }
+    set left [expr {round($left / $site) * $site}]
+    set bottom [expr {$bank < 4 ? $north_row : $south_row}]
+    place_macro -macro_name u_bank$bank.u_low.u_macro -location [list $left $bottom] -orientation MY -exact
+    place_macro -macro_name u_bank$bank.u_high.u_macro -location [list [expr {$left + $ram_width + $column}] $bottom] -orientation R0 -exact
+    dict set bank_left $bank $left
+}
+
+# rows cut at the macros, taps and end caps; the thin strips between the
+# partitions and the bank rows stay free for the partitions' port wires
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 1.0 -halo_width_y 1.0 -row_min_height 5.4
+
+# regions: each bank's logic in its own column, station A in the west half
+# and station B in the east half of the gap row. The placer keeps other
+# cells out of a region, so the station regions are cut to about three
+# times the stations' area and the crossbar column stays open to the tap
+# stations and the port logic.
+proc region {name box prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "region $name: $count cells"
+}
+set gap_bottom [expr {$south_row + $ram_height}]
+dict for {bank left} $bank_left {
+    set bottom [expr {$bank < 4 ? $north_row : $south_row}]
+    region bank$bank [list [expr {$left + $ram_width}] $bottom [expr {$left + $ram_width + $column}] [expr {$bottom + $ram_height}]] u_bank$bank.
+}
+set station_length 24.0
+set quarter [expr {($center - $crossbar / 2 + $margin) / 2}]
+region station_a [list [expr {$quarter - $station_length / 2}] $gap_bottom [expr {$quarter + $station_length / 2}] $north_row] u_station_a.
+set quarter [expr {$die_width - $quarter}]
+region station_b [list [expr {$quarter - $station_length / 2}] $gap_bottom [expr {$quarter + $station_length / 2}] $north_row] u_station_b.
+
+# pins: AXI north and the streams and scan south, both on M7 above and
+# below the partitions; the through-bus west and east at the gap row
+set gap_middle [expr {($gap_bottom + $north_row) / 2}]
+set_io_pin_constraint -pin_names [get_ports {noc_* csr_* clk ctrl_clk rst_n ctrl_rst_n}] \
+    -region top:[expr {$center - 100}]-[expr {$center + 100}]
+set_io_pin_constraint -pin_names [get_ports {feat_* prob_* scan_*}] \
+    -region bottom:[expr {$center - 120}]-[expr {$center + 120}]
+set_io_pin_constraint -pin_names [get_ports npu_w_*] \
+    -region left:[expr {$gap_middle - 40}]-[expr {$gap_middle + 40}]
+set_io_pin_constraint -pin_names [get_ports npu_e_*] \
+    -region right:[expr {$gap_middle - 40}]-[expr {$gap_middle + 40}]
+place_pins -hor_layers {M4 M6} -ver_layers M7
+
+write_db $level_dir/2_floorplan.odb
+report_design_area

@@ -1,0 +1,92 @@
+include = "signoff/lss_part.limits.toml"
+design = "designs/lss_part.json"
+
+[files]
+synth = "build/lss_part/synth.v"
+def = "build/lss_part/final.def"
+gds = "build/lss_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lss_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lss_part.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# the line cache of the top, for the top's testbench that tests the partition
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# every port is registered on both sides: the top's launching flop and wire,
+# or the top's wire and capturing flop, take these budgets
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.160]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.160]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "pix_*"
+input_ns = [0.0, 0.160]
+output_ns = [0.0, 0.130]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "req_*"
+input_ns = [0.0, 0.160]
+output_ns = [0.0, 0.130]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "tap_*"
+input_ns = [0.0, 0.160]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "out_*"
+input_ns = [0.0, 0.160]
+output_ns = [0.0, 0.130]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "sts_*"
+output_ns = [0.0, 0.130]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
