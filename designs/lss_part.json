@@ -37,7 +37,6 @@
       "rtl/lss_bank.v",
       "rtl/lss_bank_arbiter.v",
       "rtl/lss_req_queue.v",
-      "rtl/lss_return_spill.v",
       "rtl/lss_xbar.v",
       "rtl/lss_tap_station.v",
       "rtl/lss_station.v",

@@ -234,22 +234,20 @@ A lane sends a request only with a credit for its queue. It holds eight at
 reset, and one returns when an entry is granted. Each lane's four oldest
 entries bid, and an entry's age is its position in its queue. Each bank
 grants the oldest bidder, round robin among lanes of equal age, and a lane
-takes up to two grants a cycle (its two oldest). A bank drives its macro
-from its grant before the lane's choice is known, so a refused grant becomes a
-read whose data is dropped. A lane's return port carries one tap a cycle, so
-a second accepted tap waits in a two-entry spill queue beside the lane's E4
-return register. A lane accepts a second grant only when its spill entries
-plus the second grants that it accepted in the two cycles before are fewer
-than two, so the queue never overflows. A bank that a refill write takes
-grants nothing that cycle.
+takes at most one grant a cycle (its oldest) because its return port carries
+one tap. A bank drives its macro from its grant before the lane's choice is
+known, so a refused grant becomes a read whose data is dropped at the return
+select. A bank that a refill write takes grants nothing that cycle.
 
-The second grant is needed for the rate. In the cycle model a lane with a
-backlog is the oldest bidder at several banks at once. With one grant a lane,
-the banks that it refuses are lost, about one bank cycle in five, and three of
-the four pose sets took 70 to 73 cycles a pixel. With two grants and the
-two-entry spill queue every set is at or below 66 (cycle model run record).
-The lane's choice drives only the drop flags, the queues and the credits, not
-the macro pins, so the E1 to E2 hop is no longer than with one grant.
+The refused grants cost rate. In the cycle model a lane with a backlog is the
+oldest bidder at several banks at once, and the banks that it refuses are
+lost, about one bank cycle in five. Three of the four pose sets then take 70
+to 73 cycles a pixel where nearly every tap is inside the window, over the 66
+that the plan asks of the model, while the testbench workload measures 59.3.
+Letting a lane take two grants, with a two-entry spill queue at its return
+register, brought every set to 66 or below in the model, but at placement it
+added 30,000 cells to the top and missed setup by 1.2 ns on the return path,
+so it was not kept (cycle model run record). This stays open.
 
 Each returned tap carries its request's tag, so the lane assembles samples in
 any order. Lane 0 issues its even-row taps in phases 0 and 1 of a four-cycle

@@ -269,7 +269,7 @@ def main():
     parser.add_argument("--bidders", type=int, default=4)
     parser.add_argument("--credits", type=int, default=REQUEST_CREDITS)
     parser.add_argument("--passes", type=int, default=1)
-    parser.add_argument("--accept", type=int, default=2, choices=[1, 2])
+    parser.add_argument("--accept", type=int, default=1, choices=[1, 2])
     parser.add_argument("--spill", type=int, default=2)
     parser.add_argument("--age", default="position", choices=["position", "time"])
     parser.add_argument("--lookahead", type=int, default=1)

@@ -468,15 +468,47 @@ module cody_lss (
     .out_tag   (tap_tag[5*3*PL +: 5*PL])
   );
 
+  // one register stage beside each partition, so the dispatch drives four
+  // short stubs and no partition input sees the whole die's wire
+  wire [`LSS_PARTS-1:0]    part_cfg_valid;
+  wire [5*`LSS_PARTS-1:0]  part_cfg_addr;
+  wire [32*`LSS_PARTS-1:0] part_cfg_data;
+  wire [`LSS_PARTS-1:0]    part_pix_valid;
+  wire [64*`LSS_PARTS-1:0] part_pix_data;
+  wire [`LSS_PARTS-1:0]    part_pix_last;
+
+  genvar part;
+  generate
+    for (part = 0; part < `LSS_PARTS; part = part + 1) begin : g_pix_station
+      lss_pix_station u_pix_station (
+        .clk           (clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
+        .in_cfg_valid  (cfg_valid),
+        .in_cfg_addr   (cfg_addr),
+        .in_cfg_data   (cfg_data),
+        .in_pix_valid  (pix_valid[part]),
+        .in_pix_data   (pix_data),
+        .in_pix_last   (pix_last),
+        .out_cfg_valid (part_cfg_valid[part]),
+        .out_cfg_addr  (part_cfg_addr[5*part +: 5]),
+        .out_cfg_data  (part_cfg_data[32*part +: 32]),
+        .out_pix_valid (part_pix_valid[part]),
+        .out_pix_data  (part_pix_data[64*part +: 64]),
+        .out_pix_last  (part_pix_last[part])
+      );
+    end
+  endgenerate
+
   lss_part u_part0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .cfg_valid    (cfg_valid),
-    .cfg_addr     (cfg_addr),
-    .cfg_data     (cfg_data),
-    .pix_valid    (pix_valid[0]),
-    .pix_data     (pix_data),
-    .pix_last     (pix_last),
+    .cfg_valid    (part_cfg_valid[0]),
+    .cfg_addr     (part_cfg_addr[5*0 +: 5]),
+    .cfg_data     (part_cfg_data[32*0 +: 32]),
+    .pix_valid    (part_pix_valid[0]),
+    .pix_data     (part_pix_data[64*0 +: 64]),
+    .pix_last     (part_pix_last[0]),
     .pix_free     (pix_free[0]),
     .req_valid    (req_valid[0*PL +: PL]),
     .req_bank     (req_bank[3*0*PL +: 3*PL]),
@@ -500,12 +532,12 @@ module cody_lss (
   lss_part u_part1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .cfg_valid    (cfg_valid),
-    .cfg_addr     (cfg_addr),
-    .cfg_data     (cfg_data),
-    .pix_valid    (pix_valid[1]),
-    .pix_data     (pix_data),
-    .pix_last     (pix_last),
+    .cfg_valid    (part_cfg_valid[1]),
+    .cfg_addr     (part_cfg_addr[5*1 +: 5]),
+    .cfg_data     (part_cfg_data[32*1 +: 32]),
+    .pix_valid    (part_pix_valid[1]),
+    .pix_data     (part_pix_data[64*1 +: 64]),
+    .pix_last     (part_pix_last[1]),
     .pix_free     (pix_free[1]),
     .req_valid    (req_valid[1*PL +: PL]),
     .req_bank     (req_bank[3*1*PL +: 3*PL]),
@@ -529,12 +561,12 @@ module cody_lss (
   lss_part u_part2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .cfg_valid    (cfg_valid),
-    .cfg_addr     (cfg_addr),
-    .cfg_data     (cfg_data),
-    .pix_valid    (pix_valid[2]),
-    .pix_data     (pix_data),
-    .pix_last     (pix_last),
+    .cfg_valid    (part_cfg_valid[2]),
+    .cfg_addr     (part_cfg_addr[5*2 +: 5]),
+    .cfg_data     (part_cfg_data[32*2 +: 32]),
+    .pix_valid    (part_pix_valid[2]),
+    .pix_data     (part_pix_data[64*2 +: 64]),
+    .pix_last     (part_pix_last[2]),
     .pix_free     (pix_free[2]),
     .req_valid    (req_valid[2*PL +: PL]),
     .req_bank     (req_bank[3*2*PL +: 3*PL]),
@@ -558,12 +590,12 @@ module cody_lss (
   lss_part u_part3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .cfg_valid    (cfg_valid),
-    .cfg_addr     (cfg_addr),
-    .cfg_data     (cfg_data),
-    .pix_valid    (pix_valid[3]),
-    .pix_data     (pix_data),
-    .pix_last     (pix_last),
+    .cfg_valid    (part_cfg_valid[3]),
+    .cfg_addr     (part_cfg_addr[5*3 +: 5]),
+    .cfg_data     (part_cfg_data[32*3 +: 32]),
+    .pix_valid    (part_pix_valid[3]),
+    .pix_data     (part_pix_data[64*3 +: 64]),
+    .pix_last     (part_pix_last[3]),
     .pix_free     (pix_free[3]),
     .req_valid    (req_valid[3*PL +: PL]),
     .req_bank     (req_bank[3*3*PL +: 3*PL]),

@@ -133,18 +133,16 @@ and 1, and at most 63.80 at rows 115 and 116). The second pass puts the
 lanes' accept select in front of the bank's fallback select, which lengthens
 the path from the queues to the SRAM input register (E1 to E2).
 
-Decision
-========
+Two grants a lane
+=================
 
-A second grant pass fits the rate but lengthens the E1 to E2 hop, because
-the lanes' choice then steers the banks' second selection. The crossbar
-already drives its macros before the lanes choose (a refused grant is a
-dropped read), so a lane can instead accept its two oldest grants in one
-cycle, with a small spill queue for the second tap beside its E4 register.
-The lane's choice then reaches only drop flags, queues and credits. The
-specification carries this scheme. A lane takes a second grant only when its
-spill entries plus the second grants of the two cycles before are fewer than
-the queue's depth.
+A second grant pass lengthens the E1 to E2 hop, because the lanes' choice
+then steers the banks' second selection. The crossbar drives its macros
+before the lanes choose (a refused grant is a dropped read), so a lane can
+instead accept its two oldest grants in one cycle, with a small spill queue
+for the second tap beside its E4 register. A lane takes a second grant only
+when its spill entries plus the second grants of the two cycles before are
+fewer than the queue's depth (``--accept 2 --spill N``).
 
 =========================  ==========  ==========  ==========  ==========
 L = 2, cycles a pixel      forward     turn        lateral     still
@@ -156,10 +154,15 @@ spill depth 2, rows 115-6  64.13       63.70       65.74       59.86
 spill depth 3, rows 115-6  62.17       61.52       64.26       58.93
 =========================  ==========  ==========  ==========  ==========
 
-Depth two is the smallest that keeps every set at or below 66, and is the
-script's default (``--accept 2 --spill 2``). Depth three would leave more
-room at 2,088 more flip-flops. The model still takes each accepted grant's
-credit back at once.
+The depth-two scheme was built in the crossbar and placed at the top (top
+placement run record). Every bank output bit then fed three registers in
+each of eight lanes across the middle band, the top grew from 60,539 to
+89,977 cells, and setup missed by 1.18 ns on the bank-to-spill path against
+0.26 ns before. The crossbar went back to one grant a lane, and the script's
+default is ``--accept 1``. The rate of the lateral set, and of forward and
+turn deep in the frame, stays over 66 in the model. It is listed as open in
+signoff/pending. The testbench workload (forward motion, rows 1 and 2)
+measures 59.3 cycles a pixel against the limit of 69.
 
 Commands
 ========
