@@ -137,3 +137,11 @@ abstract: build/lss_part/lss_part.lef $(PART_VIEWS)
 
 clean:
 	rm -rf build/lss_part build/cody_lss
+
+# picture of the placed top for the README
+PICTURE_PYTHON ?= $(PYTHON_EXE)
+doc/images/cody_lss_placed.png: build/cody_lss/4_place.odb scripts/layout_picture.py
+	$(PICTURE_PYTHON) scripts/layout_picture.py build/cody_lss/4_place.def $@ $(abspath $(TECH_LEF) $(CELL_LEFS) \
+	    $(lss_part_MACRO_LEFS) $(cody_lss_MACRO_LEFS))
+picture: doc/images/cody_lss_placed.png
+.PHONY: picture

@@ -410,3 +410,71 @@ ports, and each partition takes 40% of the period for its scan ports
 (286 ps at 0.714 ns and 2 ns in shift mode), which covers the tester's 143 ps
 and the top's wire. ``scan_en`` carries the same budget in the flow, where it
 is left free.
+
+Floorplan
+=========
+
+The die is 466.56 x 334.80 um (1.39 to 1), long east to west, in three bands.
+The figures are those of the floorplan scripts on the first placed netlist.
+
+========  ===================================================================
+Band      Contents
+========  ===================================================================
+North     ``u_part0`` (R0, north-west) and ``u_part1`` (MY, north-east)
+Middle    north bank row (banks 0 to 3), the gap row with the through-bus and
+          its stations, south bank row (banks 4 to 7); the crossbar column runs
+          through the centre of all three
+South     ``u_part2`` (MX, south-west) and ``u_part3`` (R180, south-east)
+========  ===================================================================
+
+The partitions are one abstract in four orientations, so each puts its
+request and return pins on the long edge that faces the middle band, near the
+crossbar column. The banks are numbered as the line cache maps them: the north
+row holds the even previous-frame rows and the south row the odd ones.
+
+Sizes
+-----
+
+===============================  ==================================================
+Item                             Derivation
+===============================  ==================================================
+partition core                   8,184 um2 of cells (57,260 cells at L = 2) over
+                                 0.62, plus 515 um2 of register files and their
+                                 halos: 13,715 um2, drawn as 226.8 x 64.8 um
+                                 (14,697 um2, 69% used after placement)
+bank                             two 33.25 x 84 um macros facing across a 10 um
+                                 logic column, 76.5 x 84 um
+middle band width                four banks and the 75 um crossbar column: 381 um
+gap row                          24 um: 514 through-bus wires on M4 and M6 at 60%
+                                 use beside the stations' 1,030 flops
+middle band height               two bank rows, the gap row and two 5.4 um strips
+                                 to the partitions: 203 um
+die                              two partitions and a 10.8 um channel wide, two
+                                 partitions and the middle band tall, plus a
+                                 1.08 um margin
+===============================  ==================================================
+
+The channel between the partitions of a band is 10.8 um, under the limit of
+12 um. Partitions route on M1 to M6 and the top on M1 to M7, so over a
+partition only M7 is free for the top. The SRAMs block M1 to M4, so the top
+routes M5 to M7 over them. North and south ports sit above and below the
+partitions and reach the middle band on M7. The top's grid runs M7, M8 and
+M9, and each partition's grid ends on M6 straps that the top's M7 straps
+join. The 3% IR-drop limit is shared as 2.0% for the top and 1.0% for a
+partition.
+
+Placement regions keep each bank's logic in its own column and the two
+through-bus stations in the gap row, station A in the west half and station B
+in the east half. Each partition has one register stage (``lss_pix_station``
+for ``cfg_`` and ``pix_``, ``lss_tap_station`` for ``tap_``) beside its pins,
+so the top's long wires end on a register near the partition.
+
+Scan
+----
+
+Mux-D scan uses SDFH flops (QN only, so chains invert). Each level has eight
+chains, stitched by location after the first global placement. The
+partitions' chains reach top ports 0 to 31 and the top's own chains 32 to 39.
+The synchronizers are left out of the chains, so that no chain ends on a
+synchronizer's first stage. Clock gates are ICG cells behind
+``lss_clock_gate``, with the test enable on ``scan_en``.

@@ -1,0 +1,25 @@
+====
+Runs
+====
+
+One row a run that decided something. Slack is setup at SS with 5% OCV and
+20 ps uncertainty, by placement estimates with ideal clocks, and hold is at
+SS with ideal clocks. Global routing, detailed routing and DRC have not been
+run yet, so overflow and DRC counts are empty. Cells are those of the
+placed netlist unless the stage is synthesis. Each record names its commit.
+
+=====  ========  ==========================  ========  ========  =========  ========  ====  =========  ========================
+Run    Level     Stage reached               WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC   Cells      Record
+=====  ========  ==========================  ========  ========  =========  ========  ====  =========  ========================
+M1     model     cycle model, four sets      n/a       n/a       n/a        n/a       n/a   n/a        cycle model
+S1     lss_part  synthesis, L = 2 and L = 1  -14       n/a       n/a        n/a       n/a   60,055     trial synthesis
+S2     cody_lss  synthesis                   0         n/a       n/a        n/a       n/a   60,539     trial synthesis
+P1     lss_part  placement                   0         0         -8.7       n/a       n/a   61,652     partition placement
+C1     cody_lss  placement, one grant        -255      -52.4     n/a        n/a       n/a   n/a        top placement
+C2     cody_lss  placement, two grants       -1,176    -3,117    n/a        n/a       n/a   n/a        top placement
+C3     cody_lss  placement, port stations    -589      -235.6    n/a        n/a       n/a   147,539    top placement
+C4     cody_lss  placement, crossbar region  -3,313    -7,360    n/a        n/a       n/a   n/a        top placement
+C5     cody_lss  region with fan-in logic    -943      -969      n/a        n/a       n/a   147,539    top placement
+=====  ========  ==========================  ========  ========  =========  ========  ====  =========  ========================
+
+The synthesis slacks are the synthesis tool's own estimate of the layout.
