@@ -103,12 +103,13 @@ SIGNOFF ?= signoff
 LEVELS := lss_part cody_lss
 
 verify:
-	$(SIGNOFF) run signoff/lss_part.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/cody_lss.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/lss_part.toml --only lock,design,bench --out build/signoff/lss_part.verify
+	$(SIGNOFF) run signoff/cody_lss.toml --only lock,design,bench --out build/signoff/cody_lss.verify
+	$(SIGNOFF) run signoff/cody_lss.toml --only mutants -j $(THREADS) --out build/signoff/cody_lss.mutants
 
 early: $(addprefix early-,$(LEVELS))
 early-%: build/%/4_place.odb
-	$(SIGNOFF) run signoff/$*.toml --early build/$*/4_place.def
+	$(SIGNOFF) run signoff/$*.toml --early build/$*/4_place.def --out build/signoff/$*.early
 
 rules: $(addprefix rules-,$(LEVELS))
 rules-%: build/%/4_place.odb

@@ -103,9 +103,13 @@ module lss_collect (
   wire        beat_end = (word[1:0] == 2'd3) || (word == WORD_LAST);
   wire        load;
 
+  // write each word through a constant select, because the netlist form of a
+  // variable select on the left reads out of range and simulates as zero
   always @(posedge clk) begin
-    if (pop)
-      stage_data[64*word[1:0] +: 64] <= head[64*part +: 64];
+    for (i = 0; i < 4; i = i + 1) begin
+      if (pop && (word[1:0] == i[1:0]))
+        stage_data[64*i +: 64] <= head[64*part +: 64];
+    end
   end
 
   always @(posedge clk) begin
