@@ -36,8 +36,12 @@ First review
        four-cycle credit loop leaves no entry for conflicts.
      - serious
      - Eight entries a lane, the four oldest bid, one grant to a lane a cycle.
-     - Cycle model on four pose sets (at most 66), ``test=workload``
-       (cycles_per_pixel at most 69)
+       The project's cycle model still gives 70 to 73 cycles a pixel on three
+       pose sets, because banks refused by a backlogged lane stay idle. A
+       lane taking two grants met 66 in the model but missed setup at the top
+       by 1.2 ns, so the miss stays open.
+     - Cycle model on four pose sets (open: 72.71 on the lateral set, limit
+       66), ``test=workload`` (64.05 cycles a pixel, limit 69)
    * - 3
      - Lane collisions. An issue order keyed to the tap index or the row offset
        lets the two lanes of a partition want one bank in every phase.
