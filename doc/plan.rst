@@ -18,13 +18,13 @@ the pipeline, the floorplan and the clocking. The reference model follows it bit
 Levels and sizes
 ================
 
-=============  =========================  ===================================  =============
-Level          Instances                  Macros                               Signal layers
-=============  =========================  ===================================  =============
-``cody_lss``   1                          16 x ``fakeram7_256x256``            M1 to M7
-``lss_part``   ``u_part0`` to ``u_part3`` ``fakeregfile_64x64``,               M1 to M6
-                                          ``fakeregfile_128x64``
-=============  =========================  ===================================  =============
+=============  ============================  ===================================  =============
+Level          Instances                     Macros                               Signal layers
+=============  ============================  ===================================  =============
+``cody_lss``   1                             16 x ``fakeram7_256x256``            M1 to M7
+``lss_part``   ``u_part0`` to ``u_part3``    ``fakeregfile_64x64``,               M1 to M6
+                                             ``fakeregfile_128x64``
+=============  ============================  ===================================  =============
 
 ``LSS_LANES`` (L) is the number of tap lanes in a partition. It is defined
 once in ``rtl/lss_defs.vh``, which both levels include, and is never

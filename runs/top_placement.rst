@@ -64,15 +64,15 @@ brought the crossbar's own paths back to about -0.59 ns (return) and -0.26 ns
 (queues), but pushed the collect, refill and dispatch out of the middle and
 gave WNS -943 ps and TNS -969 ns:
 
-==========================  ===========  ==========
-Endpoints (C5)              Failing      Worst (ps)
-==========================  ===========  ==========
-``u_collect``               1,214        -942.5
-``u_bank5``                 390          -845.4
-``u_refill``                212          -736.0
-``u_dispatch``              371          -606.1
-``u_xbar`` return registers 1,737        -586.6
-==========================  ===========  ==========
+============================  ===========  ==========
+Endpoints (C5)                Failing      Worst (ps)
+============================  ===========  ==========
+``u_collect``                 1,214        -942.5
+``u_bank5``                   390          -845.4
+``u_refill``                  212          -736.0
+``u_dispatch``                371          -606.1
+``u_xbar`` return registers   1,737        -586.6
+============================  ===========  ==========
 
 The floorplan scripts stay at C3. The repair added 72,853 buffers (11,275
 um2) against 10,800 um2 of logic, which shows wires, not logic, as the
