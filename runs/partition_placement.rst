@@ -34,3 +34,13 @@ The placed netlist was proved equal to the RTL by the equivalence step, and
 the early sign-off check (constraints, exceptions and taps) passed on the
 placed DEF. Clock tree, routing, views from a routed layout and the whole
 sign-off run have not been done.
+
+Early sign-off check on the placed DEF (CI run on commit ``d296ddc``):
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 8 s
+   PASS  exceptions   3 of 3 items passed, 83 s
+   PASS  constrained  19 of 19 items passed, 83 s
+   PASS  sdc          20 of 20 items passed, 84 s
+   figures: timed_endpoints=40634 exceptions=4 excepted_endpoints=16

@@ -81,5 +81,16 @@ their own places at the ends of the crossbar column near their ports, and
 moves the lane select of the return next to each lane's return station so
 that a bank bit travels once to each partition's side of the column.
 
+The early sign-off check passes on the C3 placement (CI run on commit
+``d296ddc``):
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 15 s
+   PASS  exceptions   3 of 3 items passed, 225 s
+   PASS  constrained  19 of 19 items passed, 225 s
+   PASS  sdc          21 of 21 items passed, 227 s
+   figures: timed_endpoints=82144 exceptions=6 excepted_endpoints=88 max_delays_ns=0.714
+
 Not done: clock tree, global and detailed routing, and the 5% target at the
 top (WNS no worse than -36 ps).
