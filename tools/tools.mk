@@ -6,3 +6,6 @@ SIMULATE = poppy
 
 # equivalence of a level's netlist with its RTL: LEVEL NETLIST
 PROVE_NETLIST = tools/equiv.sh
+
+# layout hook: long nets on chosen layers (the placer's own net routing command)
+LONG_NETS = PLACE_HOOK=tools/hooks/long_nets.tcl
