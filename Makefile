@@ -48,7 +48,8 @@ cody_lss_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef build/lss_part/l
 cody_lss_BLACKBOXES := lss_part
 cody_lss_SYNTH_RTL := $(cody_lss_RTL)
 cody_lss_CLOCKS := clk ctrl_clk
-cody_lss_PLACE := PLACE_DENSITY=0.65 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SCAN_CHAINS=8 SCAN_FIRST=32
+cody_lss_PLACE := PLACE_DENSITY=0.65 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SCAN_CHAINS=8 SCAN_FIRST=32 \
+    $(LONG_NETS) LONG_NET_UM=60 LONG_NET_LAYERS=M4-M7
 
 level_env = LEVEL=$(1) LEVEL_DIR=build/$(1) DESIGN_TOP=$(1) FLOW_SDC=constraints/$(1).flow.sdc \
     MACRO_LIBS="$($(1)_MACRO_LIBS)" MACRO_LEFS="$($(1)_MACRO_LEFS)"
@@ -77,7 +78,7 @@ build/$(1)/3_pdn.inputs: build/$(1)/2_floorplan.odb flow/setup.tcl flow/$(1)/pdn
 build/$(1)/3_pdn.odb: build/$(1)/3_pdn.inputs
 	$$(call level_env,$(1)) $$(LAYOUT) flow/$(1)/pdn.tcl > build/$(1)/3_pdn.log 2>&1
 
-build/$(1)/4_place.inputs: build/$(1)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
+build/$(1)/4_place.inputs: build/$(1)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(wildcard tools/hooks/*.tcl) \
         constraints/$(1).sdc FORCE
 	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE))
 build/$(1)/4_place.odb: build/$(1)/4_place.inputs

@@ -444,7 +444,8 @@ partition core                   8,184 um2 of cells (57,260 cells at L = 2) over
                                  (14,697 um2, 69% used after placement)
 bank                             two 33.25 x 84 um macros facing across a 10 um
                                  logic column, 76.5 x 84 um
-middle band width                four banks and the 75 um crossbar column: 381 um
+middle band width                the core's width, 464.4 um: four banks at the
+                                 core's edges and a 156.2 um crossbar column
 gap row                          24 um: 514 through-bus wires on M4 and M6 at 60%
                                  use beside the stations' 1,030 flops
 middle band height               two bank rows, the gap row and two 5.4 um strips
@@ -463,11 +464,14 @@ M9, and each partition's grid ends on M6 straps that the top's M7 straps
 join. The 3% IR-drop limit is shared as 2.0% for the top and 1.0% for a
 partition.
 
-Placement regions keep each bank's logic in its own column and the two
-through-bus stations in the gap row, station A in the west half and station B
-in the east half. Each partition has one register stage (``lss_pix_station``
-for ``cfg_`` and ``pix_``, ``lss_tap_station`` for ``tap_``) beside its pins,
-so the top's long wires end on a register near the partition.
+Placement regions keep the two through-bus stations in the gap row, station A
+in the west half and station B in the east half. The bank logic columns have no
+region, because the buffers of the bank-to-lane wires need room beside the bank
+registers. Every top net whose pins span 60 um or more is routed on M4 to M7,
+and placement estimates its wire on those layers. Each partition has one
+register stage (``lss_pix_station`` for ``cfg_`` and ``pix_``,
+``lss_tap_station`` for ``tap_``) beside its pins, so the top's long wires end
+on a register near the partition.
 
 Scan
 ----

@@ -9,6 +9,9 @@ set density $::env(PLACE_DENSITY)
 # first placement gives the scan order
 global_placement -density $density
 source flow/scan_stitch.tcl
+if {[info exists ::env(PLACE_HOOK)]} {
+    source $::env(PLACE_HOOK)
+}
 
 # timing-driven placement with the chains in place
 global_placement -density $density -timing_driven -incremental

@@ -23,7 +23,6 @@ set margin 1.08
 set channel 10.8
 set spacing 5.4
 set column 10.0
-set crossbar 75.0
 set gap_row 24.0
 set row 0.27
 set site 0.054
@@ -54,12 +53,14 @@ place_macro -macro_name u_part3 -location [list $east $margin] -orientation R180
 
 # banks: two upright macros facing across the bank's logic column, bank
 # rows north (banks 0 to 3) and south (4 to 7) of the through-bus gap row,
-# two banks on each side of the crossbar column
+# two banks on each side of the crossbar column. The outer banks stand at
+# the core's edges, so the column takes all the width that the banks leave.
 set center [expr {$die_width / 2}]
-set bank_width [expr {2 * $ram_width + $column}]
+set bank_width [snap [expr {2 * $ram_width + $column}] $site]
+set crossbar [expr {$core_width - 4 * $bank_width - 2 * $margin}]
+puts [format "crossbar column %.2f um" $crossbar]
 set south_row [snap [expr {$margin + $part_height + $spacing}] $m4_pitch]
 set north_row [snap [expr {$south_row + $ram_height + $gap_row}] $m4_pitch]
-set bank_left {}
 foreach bank {0 1 2 3 4 5 6 7} {
     set place [expr {$bank % 4}]
     if {$place < 2} {
@@ -71,7 +72,6 @@ foreach bank {0 1 2 3 4 5 6 7} {
     set bottom [expr {$bank < 4 ? $north_row : $south_row}]
     place_macro -macro_name u_bank$bank.u_low.u_macro -location [list $left $bottom] -orientation MY -exact
     place_macro -macro_name u_bank$bank.u_high.u_macro -location [list [expr {$left + $ram_width + $column}] $bottom] -orientation R0 -exact
-    dict set bank_left $bank $left
 }
 
 # rows cut at the macros, taps and end caps; the thin strips between the
@@ -79,11 +79,11 @@ foreach bank {0 1 2 3 4 5 6 7} {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 1.0 -halo_width_y 1.0 -row_min_height 5.4
 
-# regions: each bank's logic in its own column, station A in the west half
-# and station B in the east half of the gap row. The placer keeps other
-# cells out of a region, so the station regions are cut to about three
-# times the stations' area and the crossbar column stays open to the tap
-# stations and the port logic.
+# regions: station A in the west half and station B in the east half of the
+# gap row. The placer keeps other cells out of a region, so the regions are
+# cut to about three times the stations' area. The bank logic columns get no
+# region, since the return path's buffers need room beside the bank
+# registers.
 proc region {name box prefix} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -101,10 +101,6 @@ proc region {name box prefix} {
     puts "region $name: $count cells"
 }
 set gap_bottom [expr {$south_row + $ram_height}]
-dict for {bank left} $bank_left {
-    set bottom [expr {$bank < 4 ? $north_row : $south_row}]
-    region bank$bank [list [expr {$left + $ram_width}] $bottom [expr {$left + $ram_width + $column}] [expr {$bottom + $ram_height}]] u_bank$bank.
-}
 set station_length 24.0
 set quarter [expr {($center - $crossbar / 2 + $margin) / 2}]
 region station_a [list [expr {$quarter - $station_length / 2}] $gap_bottom [expr {$quarter + $station_length / 2}] $north_row] u_station_a.
