@@ -4,5 +4,8 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 SIMULATE = poppy
 
+# one bench of the project's own checks: TOP FILE... [+PLUSARG...]
+SIMULATE_BENCH = tools/simulate.sh
+
 # equivalence of a level's netlist with its RTL: LEVEL NETLIST
 PROVE_NETLIST = tools/equiv.sh
