@@ -122,11 +122,26 @@ equiv-%: build/%/4_place.odb
 	LEVEL=$* MACRO_LIBS="$($*_MACRO_LIBS)" RTL_FILES="$($*_RTL)" BLACKBOXES="$($*_BLACKBOXES)" \
 	    CLOCKS="$($*_CLOCKS)" $(PROVE_NETLIST) $* build/$*/4_place.v
 
+# the project's own simulation checks; NETLIST_STAGE names the netlists,
+# which are the placed ones until the layout is routed
+NETLIST_STAGE ?= 4_place
+export SIMULATE_BENCH
+
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
+scan-shift-lss_part: build/lss_part/$(NETLIST_STAGE).v build/lss_part/4_place.log
+	$(PYTHON) scripts/check_scan_shift.py lss_part $^
+scan-shift-cody_lss: build/cody_lss/$(NETLIST_STAGE).v build/cody_lss/4_place.log \
+        build/lss_part/$(NETLIST_STAGE).v build/lss_part/4_place.log
+	$(PYTHON) scripts/check_scan_shift.py cody_lss $^
+scan-shift-selftest: build/lss_part/$(NETLIST_STAGE).v build/lss_part/4_place.log
+	scripts/test_check_scan_shift.sh $^
+
 # continuous integration: every check runs, and any failure fails the run
 ci:
 	$(MAKE) -k verify part top early rules rules-selftest equiv
 
-.PHONY: all part top synth floorplan pdn place abstract clean verify early rules rules-selftest equiv ci FORCE
+.PHONY: all part top synth floorplan pdn place abstract clean verify early rules rules-selftest equiv ci FORCE \
+    scan-shift scan-shift-lss_part scan-shift-cody_lss scan-shift-selftest
 all: part top
 part: build/lss_part/4_place.odb abstract
 top: build/cody_lss/4_place.odb
