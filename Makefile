@@ -136,12 +136,17 @@ scan-shift-cody_lss: build/cody_lss/$(NETLIST_STAGE).v build/cody_lss/4_place.lo
 scan-shift-selftest: build/lss_part/$(NETLIST_STAGE).v build/lss_part/4_place.log
 	scripts/test_check_scan_shift.sh $^
 
+reset-check:
+	$(PYTHON) scripts/check_reset.py
+reset-check-selftest:
+	scripts/test_check_reset.sh
+
 # continuous integration: every check runs, and any failure fails the run
 ci:
 	$(MAKE) -k verify part top early rules rules-selftest equiv
 
 .PHONY: all part top synth floorplan pdn place abstract clean verify early rules rules-selftest equiv ci FORCE \
-    scan-shift scan-shift-lss_part scan-shift-cody_lss scan-shift-selftest
+    scan-shift scan-shift-lss_part scan-shift-cody_lss scan-shift-selftest reset-check reset-check-selftest
 all: part top
 part: build/lss_part/4_place.odb abstract
 top: build/cody_lss/4_place.odb
