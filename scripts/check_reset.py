@@ -9,17 +9,9 @@ import re
 import sys
 from pathlib import Path
 
-from simulation import Report, SimulationError, design_files, run
+from simulation import MODELS, Report, SimulationError, rtl_files, run
 
-MODELS = ("tb/models/fakeram7_256x256.v", "tb/models/fakeregfile_64x64.v", "tb/models/fakeregfile_128x64.v",
-          "tb/models/ICGx2_ASAP7_75t_L.v")
 CYCLES = 64
-
-
-def rtl_files(rtl):
-    files, includes = design_files()
-    moved = [str(Path(rtl) / Path(name).name) if name.startswith("rtl/") else name for name in files]
-    return moved, [rtl if folder == "rtl" else folder for folder in includes]
 
 
 def main(arguments):
@@ -32,8 +24,8 @@ def main(arguments):
 
     try:
         files, includes = rtl_files(options.rtl)
-        output = run("reset_x_tb", files + list(MODELS) + ["tb/reset_x_tb.sv"], plusargs=[f"+cycles={CYCLES}"],
-                     includes=includes, seconds=options.seconds, log=Path(options.work) / "simulation.log")
+        output = run("reset_x_tb", files + MODELS + ["tb/reset_x_tb.sv"], plusargs=[f"+cycles={CYCLES}"],
+                     includes=includes + ["tb"], seconds=options.seconds, log=Path(options.work) / "simulation.log")
     except (OSError, KeyError, ValueError, SimulationError) as error:
         report.rule("four_state_reset_check", False, f"the check could not run: {error}")
         return 1

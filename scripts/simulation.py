@@ -20,9 +20,15 @@ class Report:
         self.failed += not passed
 
 
-def design_files(path="design.json"):
-    design = json.load(open(path))
-    return design["files"], design["inc"]
+MODELS = ["tb/models/fakeram7_256x256.v", "tb/models/fakeregfile_64x64.v", "tb/models/fakeregfile_128x64.v",
+          "tb/models/ICGx2_ASAP7_75t_L.v"]
+
+
+def rtl_files(rtl="rtl", design="design.json"):
+    """The top's RTL files and include folders, from a copy of rtl/ if given."""
+    listed = json.load(open(design))
+    files = [str(Path(rtl) / Path(name).name) if name.startswith("rtl/") else name for name in listed["files"]]
+    return files, [rtl if folder == "rtl" else folder for folder in listed["inc"]]
 
 
 def run(top, files, plusargs=(), defines=(), includes=(), gates=False, seconds=600, log=None):
