@@ -146,13 +146,18 @@ bank-latency:
 bank-latency-selftest:
 	scripts/test_check_bank_latency.sh
 
+bus-latency:
+	$(PYTHON) scripts/check_bus_latency.py
+bus-latency-selftest:
+	scripts/test_check_bus_latency.sh
+
 # continuous integration: every check runs, and any failure fails the run
 ci:
 	$(MAKE) -k verify part top early rules rules-selftest equiv
 
 .PHONY: all part top synth floorplan pdn place abstract clean verify early rules rules-selftest equiv ci FORCE \
     scan-shift scan-shift-lss_part scan-shift-cody_lss scan-shift-selftest reset-check reset-check-selftest \
-    bank-latency bank-latency-selftest
+    bank-latency bank-latency-selftest bus-latency bus-latency-selftest
 all: part top
 part: build/lss_part/4_place.odb abstract
 top: build/cody_lss/4_place.odb
