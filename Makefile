@@ -112,10 +112,12 @@ early-%: build/%/4_place.odb
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/4_place.def --out build/signoff/$*.early
 
 rules: $(addprefix rules-,$(LEVELS))
+lss_part_RULES := --synth build/lss_part/1_synth.v
 rules-%: build/%/4_place.odb
-	$(PYTHON) scripts/check_floorplan.py $* build/$*/4_place.def $(CELL_LEFS) $($*_MACRO_LEFS)
-rules-selftest: build/lss_part/4_place.odb
-	scripts/test_check_floorplan.sh build/lss_part/4_place.def $(CELL_LEFS) $(lss_part_MACRO_LEFS)
+	$(PYTHON) scripts/check_floorplan.py $* build/$*/4_place.def $(CELL_LEFS) $($*_MACRO_LEFS) $($*_RULES)
+rules-selftest: build/lss_part/4_place.odb build/cody_lss/4_place.odb
+	scripts/test_check_floorplan.sh build/lss_part/4_place.def build/lss_part/1_synth.v build/cody_lss/4_place.def \
+	    $(CELL_LEFS) $(lss_part_MACRO_LEFS) $(cody_lss_MACRO_LEFS)
 
 equiv: $(addprefix equiv-,$(LEVELS))
 equiv-%: build/%/4_place.odb

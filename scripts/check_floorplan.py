@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed DEF to the floorplan and scan rules of its level.
 
-Usage: check_floorplan.py LEVEL PLACED.def LEF...
+Usage: check_floorplan.py LEVEL PLACED.def LEF... [--synth SYNTHESIZED.v]
 
 Prints one line for each rule and exits 1 if any fails, or if the files
 cannot be read.
@@ -142,6 +142,36 @@ def check_scan(design, report, chains, first, sizes):
     if lengths and min(lengths):
         report.rule("scan/balance", max(lengths) - min(lengths) <= max(2, 0.01 * max(lengths)), f"{min(lengths)} to {max(lengths)} flops")
 
+    # the stitcher cuts the location order evenly
+    even = {len(flops) // chains, -(-len(flops) // chains)}
+    report.rule("scan/lengths", set(lengths) <= even and sum(lengths) == len(flops),
+                f"{len(lengths)} chains of {' or '.join(map(str, sorted(set(lengths))))} flops, {sum(lengths)} of "
+                f"{len(flops)} scan flops (even cut: {' or '.join(map(str, sorted(even)))})")
+
+    # every scan_in port starts one chain of this level or reaches a partition
+    ports = sorted(int(name[8:-1]) for name in design.pins if re.fullmatch(r"scan_in\[\d+\]", name))
+    own, through, stray = [], [], []
+    for port in ports:
+        loads = design.loads(design.net_of.get(("PIN", f"scan_in[{port}]"), ""))
+        if any(pin == "SI" and inst in flops for inst, pin, _ in loads):
+            own.append(port)
+        elif any(inst.startswith("u_part") and pin.startswith("scan_in[") for inst, pin, _ in loads):
+            through.append((port, loads))
+        else:
+            stray.append(port)
+    partition_ports = 0
+    for port, loads in through:
+        inst, pin = f"u_part{port // chains}", f"scan_in[{port % chains}]"
+        back = design.loads(design.net_of.get((inst, f"scan_out[{port % chains}]"), ""))
+        partition_ports += (inst, pin, 0) in loads and ("PIN", f"scan_out[{port}]", 0) in back
+    expected_own = list(range(first, first + chains))
+    detail = f"{len(own)} chains of this level on scan_in[{own[0] if own else '-'}] to [{own[-1] if own else '-'}]"
+    if first:
+        detail += f", {partition_ports} of {first} partition chains joined at the partitions' pins"
+    if stray:
+        detail += f", {' and '.join(f'scan_in[{port}]' for port in stray)} reaching no chain"
+    report.rule("scan/count", own == expected_own and partition_ports == len(through) == first and not stray, detail)
+
 
 def check_threshold_mix(design, report):
     cells = [master for master, place in design.cells.values() if re.search(r"_ASAP7_75t_\w+$", master)
@@ -169,22 +199,51 @@ def keep_outs(design, report, sizes, halo):
     report.rule("keep_outs", inside == 0, f"{inside} cells inside a macro halo of {halo} um" if inside else f"no cell within {halo} um of a macro")
 
 
-def utilization(design, sizes, macro_halo):
+def rows_area(design, sizes, macro_halo):
     core = (design.core[2] - design.core[0]) * (design.core[3] - design.core[1])
-    cells = macros = 0.0
-    for inst, (master, place) in design.cells.items():
-        width, height = sizes.get(master, (0, 0))
-        if width > 5:
-            macros += (width + 2 * macro_halo) * (height + 2 * macro_halo)
-        else:
-            cells += width * height
-    return cells / (core - macros)
+    macros = sum((width + 2 * macro_halo) * (height + 2 * macro_halo) for width, height in
+                 (sizes.get(master, (0, 0)) for master, _ in design.cells.values()) if width > 5)
+    return core - macros
 
 
-def check_partition(design, report, sizes):
+def utilization(design, sizes, macro_halo):
+    cells = sum(width * height for width, height in
+                (sizes.get(master, (0, 0)) for master, _ in design.cells.values()) if width <= 5)
+    return cells / rows_area(design, sizes, macro_halo)
+
+
+def synthesized_area(path, sizes):
+    area, cells = 0.0, 0
+    for match in re.finditer(r"^\s*(\w+)\s+\\?\S+\s*\(", open(path).read(), re.M):
+        width, height = sizes.get(match[1], (0, 0))
+        if 0 < width <= 5:
+            area += width * height
+            cells += 1
+    if not cells:
+        raise ValueError(f"{path} holds no cells of the kit")
+    return area, cells
+
+
+def check_partition(design, report, sizes, synthesized):
     width = design.die[2]
     fill = utilization(design, sizes, 2.0)
     report.rule("utilization", 0.55 <= fill <= 0.75, f"{fill:.1%} of the core outside the macro halos, placed")
+
+    # The sizes derivation takes the synthesized cells over the outline less
+    # the register files, at most 62%. The share of the rows outside the
+    # macro halos is shown beside it.
+    if synthesized:
+        area, cells = synthesized_area(synthesized, sizes)
+        macros = sum(sizes[master][0] * sizes[master][1] for master, _ in design.cells.values()
+                     if sizes.get(master, (0, 0))[0] > 5)
+        outline = (design.die[2] - design.die[0]) * (design.die[3] - design.die[1])
+        start = area / (outline - macros)
+        rows = area / rows_area(design, sizes, 2.0)
+        report.rule("utilization/start", start <= 0.62,
+                    f"{start:.1%} of the outline less the register files by {area:,.0f} um2 of {cells:,} synthesized "
+                    f"cells (at most 62%), {rows:.1%} of the rows outside the macro halos")
+    else:
+        report.rule("utilization/start", False, "no synthesized netlist given")
     expected = {"fakeregfile_64x64": "R0", "fakeregfile_128x64": "MY"}
     for inst, (master, place) in design.cells.items():
         if master in expected:
@@ -221,6 +280,16 @@ def check_top(design, report, sizes):
         if west in parts and east in parts:
             gap = design.cells[east][1][0] - box_of(design, sizes, west)[2]
             report.rule(f"channels/{west}_{east}", 0 < gap <= 12.0, f"{gap:.2f} um")
+    macros = [box_of(design, sizes, inst) for inst, (master, place) in design.cells.items()
+              if master.startswith("fakeram7") and place]
+    for inst in sorted(parts):
+        part = box_of(design, sizes, inst)
+        facing = [box for box in macros if box[0] < part[2] and part[0] < box[2]]
+        if part[1] > height / 2:
+            gap = part[1] - max((box[3] for box in facing if box[3] <= part[3]), default=float("-inf"))
+        else:
+            gap = min((box[1] for box in facing if box[1] >= part[1]), default=float("inf")) - part[3]
+        report.rule(f"channels/{inst}_banks", 0 < gap <= 12.0, f"{gap:.2f} um to the bank row")
     rows = {}
     for bank in range(8):
         low, high = design.cells.get(f"u_bank{bank}.u_low.u_macro"), design.cells.get(f"u_bank{bank}.u_high.u_macro")
@@ -251,8 +320,13 @@ def check_top(design, report, sizes):
 
 
 def main(arguments):
+    synthesized = None
+    if "--synth" in arguments[:-1]:
+        at = arguments.index("--synth")
+        synthesized = arguments[at + 1]
+        arguments = arguments[:at] + arguments[at + 2:]
     if len(arguments) < 3 or arguments[0] not in ("lss_part", "cody_lss"):
-        print("usage: check_floorplan.py lss_part|cody_lss PLACED.def LEF...")
+        print("usage: check_floorplan.py lss_part|cody_lss PLACED.def LEF... [--synth SYNTHESIZED.v]")
         return 1
     level, path, lefs = arguments[0], arguments[1], arguments[2:]
     try:
@@ -264,7 +338,7 @@ def main(arguments):
     report = Report()
     try:
         if level == "lss_part":
-            check_partition(design, report, sizes)
+            check_partition(design, report, sizes, synthesized)
             keep_outs(design, report, sizes, 1.9)
             check_layers(design, report, "M6")
             check_threshold_mix(design, report)
