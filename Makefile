@@ -153,13 +153,19 @@ bus-latency:
 bus-latency-selftest:
 	scripts/test_check_bus_latency.sh
 
+# every check of the project's own with its self-test; any failure fails the run
+OWN_CHECKS := scan-shift scan-shift-selftest reset-check reset-check-selftest bank-latency bank-latency-selftest \
+    bus-latency bus-latency-selftest rules rules-selftest
+checks:
+	$(MAKE) -k $(OWN_CHECKS)
+
 # continuous integration: every check runs, and any failure fails the run
 ci:
 	$(MAKE) -k verify part top early rules rules-selftest equiv
 
 .PHONY: all part top synth floorplan pdn place abstract clean verify early rules rules-selftest equiv ci FORCE \
     scan-shift scan-shift-lss_part scan-shift-cody_lss scan-shift-selftest reset-check reset-check-selftest \
-    bank-latency bank-latency-selftest bus-latency bus-latency-selftest
+    bank-latency bank-latency-selftest bus-latency bus-latency-selftest checks
 all: part top
 part: build/lss_part/4_place.odb abstract
 top: build/cody_lss/4_place.odb
