@@ -1,0 +1,162 @@
+==========
+Own checks
+==========
+
+Run K1 took the project's own checks over the placed netlists and DEFs of
+both levels (P1 and C3) and over the RTL, on commit ``30c1976``, with
+``make checks`` at two threads in 22 s of wall time. The floorplan rules
+depend on the placed databases, so make was given ``-o`` on both of them to
+take the placed levels as they stood. Every check has a self-test that
+breaks a copy of its input in the build folder, and every self-test saw its
+check fail.
+
+=======================  ==========================================  ==================================  ======
+Check                    Measured                                    Limit                               Result
+=======================  ==========================================  ==================================  ======
+scan shift, partition    8 of 8 chains, 1,245 and 1,246 flops        pattern after exactly the chain's   pass
+                                                                     length, with its inversion
+scan shift, top          40 of 40 chains, 1,245 to 2,088 flops       as above                            pass
+four-state reset         8 of 59 control signals unknown             none unknown                        miss
+bank access              6 cycles from E0 to E6 at every bank        6 cycles                            pass
+through-bus              3 cycles edge to edge over 400 beats        3 cycles                            pass
+floorplan, partition     24 of 24 rules pass                         as in the rules                     pass
+floorplan, top           38 of 38 rules pass                         as in the rules                     pass
+=======================  ==========================================  ==================================  ======
+
+Scan shift
+==========
+
+The bench starts every flop at X, holds ``scan_en`` high with the functional
+inputs left floating, and shifts one pseudo-random bit a chain and cycle for
+the longest chain plus 64 cycles. A chain's output turns known exactly when
+the first bit arrives, so the first known edge gives its length, and the
+output must then follow the input bit for bit. Every stage is an SDFH, whose
+only output is QN, so a chain of odd length inverts. The lengths come from
+the stitch report in each level's placement log. The top runs with the
+partition's netlist linked in, so chains 0 to 31 pass through the top's
+buffers into the partitions and back.
+
+.. code-block:: text
+
+   PASS  scan_shift/chain_3: 1246 flops, pattern after 1246 edges, not inverted, 907 of 907 bits
+   PASS  scan_shift/chain_39: 2088 flops, pattern after 2088 edges, not inverted, 65 of 65 bits
+   PASS  scan_shift_simulation lss_part: 8 of 8 chains show the pattern after exactly their length (1245 to 1246 flops), build/lss_part/4_place.v
+   PASS  scan_shift_simulation cody_lss: 40 of 40 chains show the pattern after exactly their length (1245 to 2088 flops), build/cody_lss/4_place.v
+
+The kit's Verilog models come in RVT only. The check simulates a copy of
+each netlist that names the RVT twin of every LVT and SLVT cell, which has
+the same function. The score buffer's model reports a read and a write of one
+word at one edge 13 times in the top's run, since the shifted data drives its
+enables at random. These are kept in the log and are not faults of the
+chains.
+
+Four-state reset
+================
+
+From an all-X start every reset is held low for the minimum length of the
+specification's reset table, all from the first edge, with every other input
+idle. The bench samples the top's handshake, valid, last, user, response and
+interrupt outputs and the control signals at each partition's ports in both
+directions (valid, last, credit and row-done) mid-cycle for 64 cycles after
+the last release. 51 of the 59 signals are known throughout. The other eight
+stay unknown until their first transfer:
+
+===========================  ==========================================  =========================
+Signal                       Register                                    Loaded
+===========================  ==========================================  =========================
+``prob_tlast``,              probability stream output register          with each beat
+``prob_tuser``               (``lss_collect``)
+``csr_bresp``                write response error bit (``lss_csr``)      with each write response
+``csr_rresp``                read response error bit (``lss_csr``)       with each read response
+``pix_last`` of each         pixel station's output register             with each pixel word
+partition                    (``lss_pix_station``)
+===========================  ==========================================  =========================
+
+Each is read only together with its valid, which is known, so no transfer
+goes wrong. The check's rule asks for every last, user and error output to be
+known after reset, though, and the row stays open in the pending list. The
+RTL was not changed.
+
+Bank access
+===========
+
+A stand-in for the partition keeps the partition's two port registers, the
+request register (E0) and the tap input register (E6), and the bench sends
+one request at a time from each of the eight lanes to both macros of every
+bank, 128 requests in all. It checks that no refill write or other request is
+in flight, that only the named bank answers and that the tag comes back.
+
+.. code-block:: text
+
+   PASS  bank_latency/bank_0: 6 to 6 cycles over 16 of 16 requests
+   PASS  bank_latency/bank_7: 6 to 6 cycles over 16 of 16 requests
+   PASS  bank_latency: 6 cycles from E0 to E6 at worst over 8 banks, from every lane to both macros without contention (limit 6)
+
+The RTL has no distance, so the farthest bank measures the same six cycles
+as the nearest. Whether its wires close in one cycle a stage is a timing
+question for the routed layout.
+
+Through-bus
+===========
+
+The bench launches 400 numbered beats from a west register, 32 back to back
+and then with random gaps, and captures them in an east register. Every beat
+arrived with its data three edges after its launch. The interface has one
+bus, west to east.
+
+.. code-block:: text
+
+   PASS  through_bus/beats: 400 of 400 beats arrived with their data, 0 faults
+   PASS  through_bus_latency: 3 to 3 cycles edge to edge, west to east, over 400 beats (limit 3); the interface has no east-to-west bus
+
+Floorplan rules
+===============
+
+The floorplan check gained the rules below. The existing SLVT share rule
+gained its first self-test.
+
+=====================  ==============================================  ================  =================
+Rule                   Measure                                         Limit             Measured
+=====================  ==============================================  ================  =================
+``utilization/start``  synthesized cells over the partition's          62%               57.7%
+                       outline less the register files
+``channels/*_banks``   strip between each partition and its bank row   12 um             5.40 and 5.64 um
+``scan/count``         chains of the level on their ports, and at      8 a level, 32     8 and 8, 32
+                       the top the partition chains joined at the      joined
+                       partitions' pins
+``scan/lengths``       every chain the even cut of the level's scan    1,245 or 1,246;   as the limit
+                       flops                                           2,087 or 2,088
+=====================  ==============================================  ================  =================
+
+The partition's synthesized cells fill 61.9% of the rows outside the macro
+halos, which the rule reports beside its figure.
+
+Self-tests
+==========
+
+=============  =================================================  ===============================================
+Check          Broken copy                                        Result
+=============  =================================================  ===============================================
+scan shift     partition chain 3 skips its first flop             chain 3 shows the pattern after 1,245 edges,
+                                                                  inverted, and fails
+reset          ``prob_tvalid`` without ``prob_rst_n``             ``prob_tvalid`` unknown in 64 of 64 cycles,
+                                                                  fails
+bank access    return station's valid one cycle late              7 cycles at every bank, fails
+through-bus    one more stage in each station                     5 cycles, fails
+floorplan      a third of the partition's LVT cells as SLVT,      SLVT 47.3%, start utilization 115.4%, chain
+               its synthesized cells twice, chain 1 two flops     lengths 0 and 1,244, 7 chains on their ports,
+               short, chain 3 cut, the top's ``u_part1`` 2 um     channels 12.78 and 12.40 um, 31 of 32
+               east and ``u_part3`` 7 um south, and top chain     partition chains joined; each rule fails
+               10 cut at ``u_part1``'s pin
+=============  =================================================  ===============================================
+
+Not covered
+===========
+
+The scan check ran on the placed netlists only. ``NETLIST_STAGE`` points it
+at the routed ones once they exist. It simulates shift without delays, so it
+says nothing of hold in shift mode, and no capture cycle or test pattern was
+simulated. The reset, bank and through-bus checks ran on the RTL, not on a
+netlist. The bank check has no contention case, which the testbench's rate
+figure covers. The IR-drop split and flat timing over both levels need routed
+layouts with parasitics and were not run.
