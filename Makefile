@@ -124,8 +124,8 @@ equiv-%: build/%/4_place.odb
 	LEVEL=$* MACRO_LIBS="$($*_MACRO_LIBS)" RTL_FILES="$($*_RTL)" BLACKBOXES="$($*_BLACKBOXES)" \
 	    CLOCKS="$($*_CLOCKS)" $(PROVE_NETLIST) $* build/$*/4_place.v
 
-# the project's own simulation checks; NETLIST_STAGE names the netlists,
-# which are the placed ones until the layout is routed
+# own simulation checks, on the netlists of NETLIST_STAGE (placed until the
+# layout is routed)
 NETLIST_STAGE ?= 4_place
 export SIMULATE_BENCH
 

@@ -229,9 +229,7 @@ def check_partition(design, report, sizes, synthesized):
     fill = utilization(design, sizes, 2.0)
     report.rule("utilization", 0.55 <= fill <= 0.75, f"{fill:.1%} of the core outside the macro halos, placed")
 
-    # The sizes derivation takes the synthesized cells over the outline less
-    # the register files, at most 62%. The share of the rows outside the
-    # macro halos is shown beside it.
+    # start utilization, synthesized cells over the outline less the register files
     if synthesized:
         area, cells = synthesized_area(synthesized, sizes)
         macros = sum(sizes[master][0] * sizes[master][1] for master, _ in design.cells.values()

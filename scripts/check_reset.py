@@ -45,8 +45,8 @@ def main(arguments):
         summary = re.match(r"reset check: (\d+) signals over (\d+) cycles$", line) or summary
 
     if not summary or int(summary[1]) != signals or int(summary[2]) < CYCLES:
-        report.rule("reset/output", False, "the bench gave no complete report")
-        signals = max(signals, 1)
+        report.rule("four_state_reset_check", False, "the bench gave no complete report")
+        return 1
     names = ", ".join(name.removeprefix("dut.") for name in unknown[:8]) + (" and more" if len(unknown) > 8 else "")
     report.rule("four_state_reset_check", report.failed == 0,
                 f"{len(unknown)} of {signals} control signals unknown after reset" +
