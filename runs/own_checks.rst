@@ -3,8 +3,8 @@ Own checks
 ==========
 
 Run K1 took the project's own checks over the placed netlists and DEFs of
-both levels (P1 and C3) and over the RTL, on commit ``30c1976``, with
-``make checks`` at two threads in 22 s of wall time. The floorplan rules
+both levels (P1 and C3) and over the RTL, on commit ``7d16714``, with
+``make checks`` at two threads in 20 s of wall time. The floorplan rules
 depend on the placed databases, so make was given ``-o`` on both of them to
 take the placed levels as they stood. Every check has a self-test that
 breaks a copy of its input in the build folder, and every self-test saw its
