@@ -113,21 +113,60 @@ early-%: build/%/4_place.odb
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/4_place.def --out build/signoff/$*.early
 
 rules: $(addprefix rules-,$(LEVELS))
+lss_part_RULES := --synth build/lss_part/1_synth.v
 rules-%: build/%/4_place.odb
-	$(PYTHON) scripts/check_floorplan.py $* build/$*/4_place.def $(CELL_LEFS) $($*_MACRO_LEFS)
-rules-selftest: build/lss_part/4_place.odb
-	scripts/test_check_floorplan.sh build/lss_part/4_place.def $(CELL_LEFS) $(lss_part_MACRO_LEFS)
+	$(PYTHON) scripts/check_floorplan.py $* build/$*/4_place.def $(CELL_LEFS) $($*_MACRO_LEFS) $($*_RULES)
+rules-selftest: build/lss_part/4_place.odb build/cody_lss/4_place.odb
+	scripts/test_check_floorplan.sh build/lss_part/4_place.def build/lss_part/1_synth.v build/cody_lss/4_place.def \
+	    $(CELL_LEFS) $(lss_part_MACRO_LEFS) $(cody_lss_MACRO_LEFS)
 
 equiv: $(addprefix equiv-,$(LEVELS))
 equiv-%: build/%/4_place.odb
 	LEVEL=$* MACRO_LIBS="$($*_MACRO_LIBS)" RTL_FILES="$($*_RTL)" BLACKBOXES="$($*_BLACKBOXES)" \
 	    CLOCKS="$($*_CLOCKS)" $(PROVE_NETLIST) $* build/$*/4_place.v
 
+# own simulation checks, on the netlists of NETLIST_STAGE (placed until the
+# layout is routed)
+NETLIST_STAGE ?= 4_place
+export SIMULATE_BENCH
+
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
+scan-shift-lss_part: build/lss_part/$(NETLIST_STAGE).v build/lss_part/4_place.log
+	$(PYTHON) scripts/check_scan_shift.py lss_part $^
+scan-shift-cody_lss: build/cody_lss/$(NETLIST_STAGE).v build/cody_lss/4_place.log \
+        build/lss_part/$(NETLIST_STAGE).v build/lss_part/4_place.log
+	$(PYTHON) scripts/check_scan_shift.py cody_lss $^
+scan-shift-selftest: build/lss_part/$(NETLIST_STAGE).v build/lss_part/4_place.log
+	scripts/test_check_scan_shift.sh $^
+
+reset-check:
+	$(PYTHON) scripts/check_reset.py
+reset-check-selftest:
+	scripts/test_check_reset.sh
+
+bank-latency:
+	$(PYTHON) scripts/check_bank_latency.py
+bank-latency-selftest:
+	scripts/test_check_bank_latency.sh
+
+bus-latency:
+	$(PYTHON) scripts/check_bus_latency.py
+bus-latency-selftest:
+	scripts/test_check_bus_latency.sh
+
+# every check of the project's own with its self-test; any failure fails the run
+OWN_CHECKS := scan-shift scan-shift-selftest reset-check reset-check-selftest bank-latency bank-latency-selftest \
+    bus-latency bus-latency-selftest rules rules-selftest
+checks:
+	$(MAKE) -k $(OWN_CHECKS)
+
 # continuous integration: every check runs, and any failure fails the run
 ci:
 	$(MAKE) -k verify part top early rules rules-selftest equiv
 
-.PHONY: all part top synth floorplan pdn place abstract clean verify early rules rules-selftest equiv ci FORCE
+.PHONY: all part top synth floorplan pdn place abstract clean verify early rules rules-selftest equiv ci FORCE \
+    scan-shift scan-shift-lss_part scan-shift-cody_lss scan-shift-selftest reset-check reset-check-selftest \
+    bank-latency bank-latency-selftest bus-latency bus-latency-selftest checks
 all: part top
 part: build/lss_part/4_place.odb abstract
 top: build/cody_lss/4_place.odb
