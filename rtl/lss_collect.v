@@ -167,6 +167,14 @@ module lss_collect (
     if (load) begin
       prob_tdata[127:0] <= stage_data[127:0];
       prob_tdata[255:128] <= stage_pixel_end ? 128'd0 : stage_data[255:128];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!prob_rst_n) begin
+      prob_tlast <= 1'b0;
+      prob_tuser <= 1'b0;
+    end else if (load) begin
       prob_tlast <= stage_row_end;
       prob_tuser <= stage_first;
     end

@@ -123,7 +123,12 @@ module lss_csr (
       w_strb <= csr_wstrb;
     end
 
-    if (write_go)
+  end
+
+  always @(posedge ctrl_clk) begin
+    if (!ctrl_rst_n)
+      b_error <= 1'b0;
+    else if (write_go)
       b_error <= ~mapped(aw_word);
   end
 
@@ -295,10 +300,15 @@ module lss_csr (
     if (ar_take)
       ar_word <= csr_araddr[11:2];
 
-    if (ar_held) begin
+    if (ar_held)
       r_data <= read_value;
+  end
+
+  always @(posedge ctrl_clk) begin
+    if (!ctrl_rst_n)
+      r_error <= 1'b0;
+    else if (ar_held)
       r_error <= ~mapped(ar_word);
-    end
   end
 
   assign csr_rvalid = r_valid & ctrl_rst_n;

@@ -20,9 +20,12 @@ module lss_pix_station (
     if (!rst_n) begin
       out_cfg_valid <= 1'b0;
       out_pix_valid <= 1'b0;
+      out_pix_last <= 1'b0;
     end else begin
       out_cfg_valid <= in_cfg_valid;
       out_pix_valid <= in_pix_valid;
+      if (in_pix_valid)
+        out_pix_last <= in_pix_last;
     end
   end
 
@@ -51,7 +54,6 @@ module lss_pix_station (
 
   always @(posedge pix_clk) begin
     out_pix_data <= in_pix_data;
-    out_pix_last <= in_pix_last;
   end
 
 endmodule

@@ -16,7 +16,7 @@ Check                    Measured                                    Limit      
 scan shift, partition    8 of 8 chains, 1,245 and 1,246 flops        pattern after exactly the chain's   pass
                                                                      length, with its inversion
 scan shift, top          40 of 40 chains, 1,245 to 2,088 flops       as above                            pass
-four-state reset         8 of 59 control signals unknown             none unknown                        miss
+four-state reset         8 of 59 control signals unknown, then 0      none unknown                        pass
 bank access              6 cycles from E0 to E6 at every bank        6 cycles                            pass
 through-bus              3 cycles edge to edge over 400 beats        3 cycles                            pass
 floorplan, partition     24 of 24 rules pass                         as in the rules                     pass
@@ -74,8 +74,16 @@ partition                    (``lss_pix_station``)
 
 Each is read only together with its valid, which is known, so no transfer
 goes wrong. The check's rule asks for every last, user and error output to be
-known after reset, though, and the row stays open in the pending list. The
-RTL was not changed.
+known after reset, though. The eight registers now take the reset of their
+valid (``prob_rst_n``, ``ctrl_rst_n`` and ``rst_n``), and ``pix_last`` moved
+from the station's gated clock, which does not run in reset, to its valid's
+register. After that change the check passes:
+
+.. code-block:: text
+
+   PASS  four_state_reset_check: 0 of 59 control signals unknown after reset, 64 cycles after the last release
+
+The testbench's eleven runs pass on the changed RTL (64.05 cycles a pixel).
 
 Bank access
 ===========
