@@ -464,11 +464,14 @@ M9, and each partition's grid ends on M6 straps that the top's M7 straps
 join. The 3% IR-drop limit is shared as 2.0% for the top and 1.0% for a
 partition.
 
-Placement regions keep the two through-bus stations in the gap row, station A
-in the west half and station B in the east half. The bank logic columns have no
-region, because the buffers of the bank-to-lane wires need room beside the bank
-registers. Every top net whose pins span 60 um or more is routed on M4 to M7,
-and placement estimates its wire on those layers. Each partition has one
+Placement regions keep the two through-bus stations in the gap row, station A a
+third of the die's width from the west edge and station B a third from the east
+edge, so the bus runs in three equal hops of about 155 um. The channels between
+the partitions hold no rows and no cells, since a cell there could reach the
+ports beyond the partitions only along the die's edge. The bank logic columns
+have no region, because the buffers of the bank-to-lane wires need room beside
+the bank registers. Every top net whose pins span 60 um or more is routed on M4
+to M7, and placement estimates its wire on those layers. Each partition has one
 register stage (``lss_pix_station`` for ``cfg_`` and ``pix_``,
 ``lss_tap_station`` for ``tap_``) beside its pins, so the top's long wires end
 on a register near the partition.

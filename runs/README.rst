@@ -4,8 +4,9 @@ Runs
 
 One row a run that decided something. Slack is setup at SS with 5% OCV and
 20 ps uncertainty, by placement estimates with ideal clocks, and hold is at
-SS with ideal clocks. Global routing, detailed routing and DRC have not been
-run yet, so overflow and DRC counts are empty. Cells are those of the
+SS with ideal clocks. Overflow is that of a trial global route of the
+placement, without repair, where one was run. Detailed routing and DRC have
+not been run yet. Cells are those of the
 placed netlist unless the stage is synthesis. Each record names its commit.
 
 =====  ========  ==========================  ========  ========  =========  ========  ====  =========  ========================
@@ -20,6 +21,10 @@ C2     cody_lss  placement, two grants       -1,176    -3,117    n/a        n/a 
 C3     cody_lss  placement, port stations    -589      -235.6    n/a        n/a       n/a   147,539    top placement
 C4     cody_lss  placement, crossbar region  -3,313    -7,360    n/a        n/a       n/a   n/a        top placement
 C5     cody_lss  region with fan-in logic    -943      -969      n/a        n/a       n/a   147,539    top placement
+C6     cody_lss  placement, 156 um column    -221      -40.1     n/a        n/a       n/a   n/a        top placement
+C7     cody_lss  and long nets on M4-M7      -176      -16.9     n/a        n/a       n/a   n/a        top placement
+C8     cody_lss  and no bank regions         0         0         12.2       131       n/a   127,167    top placement
+C9     cody_lss  no channel rows, stations   0         0         12.3       0         n/a   123,764    top placement
 U1     cody_lss  mutants, 25 of 30 caught    n/a       n/a       n/a        n/a       n/a   n/a        mutants
 K1     both      own checks, one miss        n/a       n/a       n/a        n/a       n/a   n/a        own checks
 =====  ========  ==========================  ========  ========  =========  ========  ====  =========  ========================

@@ -74,12 +74,83 @@ Endpoints (C5)                Failing      Worst (ps)
 ``u_xbar`` return registers   1,737        -586.6
 ============================  ===========  ==========
 
-The floorplan scripts stay at C3. The repair added 72,853 buffers (11,275
-um2) against 10,800 um2 of logic, which shows wires, not logic, as the
-cause. The next run gives the dispatch, collect, refill and register slave
-their own places at the ends of the crossbar column near their ports, and
-moves the lane select of the return next to each lane's return station so
-that a bank bit travels once to each partition's side of the column.
+The repair added 72,853 buffers (11,275 um2) against 10,800 um2 of logic in
+C3, which shows wires, not logic, as the cause.
+
+C6 to C8, a wider column and wires on the upper layers
+======================================================
+
+The placer's failing-path report on C3 put the return path at 1,198 um of
+wire for 435 um between its registers (a detour of 2.75) and at 939 ps a
+millimetre against 329 for the best buffering. A density map showed the 75
+um column and the gap row full at the placement density, and the side strips
+outside the outer banks nearly empty, so the crossbar, the collect and the
+stations spilled along the gap row.
+
+C6 moved the outer banks to the core's edges, which gives the column all of
+the free width (156.2 um). WNS went to -221 ps. The worst path still ran
+from a bank register to a lane register through 17 buffers: the bank's logic
+column was a region, the placer keeps other cells out of a region, and so
+the buffers next to the bank register stood outside the bank, in the strips
+above and below the macros.
+
+C7 added the layout hook that gives every net spanning 60 um or more the
+layers M4 to M7 (6,852 nets). Placement then estimates those wires on the
+upper layers, which have a third to a half of the resistance of the average
+signal layer, and the router is held to the same layers. On C6's placement,
+that alone took the worst path from -221 to -97 ps. C8 also dropped the bank
+regions, and met setup:
+
+==========  ==========  ==========  =======================================
+Run         WNS (ps)    TNS (ns)    Change
+==========  ==========  ==========  =======================================
+C3          -589        -235.6      75 um column, bank regions
+C6          -221        -40.1       156 um column
+C7          -176        -16.9       and long nets on M4 to M7
+C8          0           0           and no bank regions
+==========  ==========  ==========  =======================================
+
+Two endpoint groups of C8 have less than 40 ps of slack: the feature
+stream's valid into the dispatch's pixel buffer (34 ps, 234 um from the port)
+and the refill's row address adder (39 ps, 476 ps of logic).
+
+.. code-block:: text
+
+   u_dispatch <- feat_tvalid   worst=34.2  logic=103.2 buf=194.9 wire=35.5  dist=234.33
+   u_refill <- u_refill        worst=39.0  logic=475.8 buf=69.1  wire=36.2  dist=3.41
+
+C9, global routing
+==================
+
+A global route of C8's placement (ideal clocks, no repair after it)
+overflowed on 131 gcell edges, 112 of them on M6, all in the 1.08 um strip
+below the south partitions and above the north ones, next to the channels.
+The placer had put port registers of the streams into the channels between
+the partitions, and their wires to the ports could leave the channel only
+along the die's edge, since over a partition the top has M7 alone. The
+channels now hold no rows. The global route then showed the through-bus as
+the worst path (-151 ps), from station A at a quarter of the die's width to
+station B at three quarters. The stations now stand at a third and two
+thirds, so the bus has three hops of about 155 um. C9 is C8 with both
+changes:
+
+==========  ==========  ==========  ========  ========================
+Run         WNS (ps)    TNS (ns)    Overflow  Parasitics
+==========  ==========  ==========  ========  ========================
+C8          -151        -17.1       131       global route
+C9          0           0           n/a       placement estimate
+C9          -25.5       -0.29       0         global route
+==========  ==========  ==========  ========  ========================
+
+The worst paths at C9's global route are crossbar returns, a cfg register of
+a pixel station and a request queue entry, each under 26 ps short:
+
+.. code-block:: text
+
+   u_xbar.tap_data[257]$_DFF_P_/D                          658.4  683.8  -25.5 (VIOLATED)
+   g_pix_station[3].u_pix_station.out_cfg_data[0]$_DFF_P_/D 671.6  691.1  -19.5 (VIOLATED)
+   u_xbar.g_lane[4].u_queue.word[0][4]$_DFFE_PP_/D          670.5  681.1  -10.6 (VIOLATED)
+
 
 The early sign-off check passes on the C3 placement (CI run on commit
 ``d296ddc``):
@@ -92,5 +163,4 @@ The early sign-off check passes on the C3 placement (CI run on commit
    PASS  sdc          21 of 21 items passed, 227 s
    figures: timed_endpoints=82144 exceptions=6 excepted_endpoints=88 max_delays_ns=0.714
 
-Not done: clock tree, global and detailed routing, and the 5% target at the
-top (WNS no worse than -36 ps).
+Not done: clock tree, global and detailed routing.

@@ -79,11 +79,37 @@ foreach bank {0 1 2 3 4 5 6 7} {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 1.0 -halo_width_y 1.0 -row_min_height 5.4
 
-# regions: station A in the west half and station B in the east half of the
-# gap row. The placer keeps other cells out of a region, so the regions are
-# cut to about three times the stations' area. The bank logic columns get no
-# region, since the return path's buffers need room beside the bank
-# registers.
+# no cells in the channels between the partitions: a cell there could reach
+# the ports below or above the partitions only along the die's edge, since
+# the partitions leave the top only M7, which runs north and south
+set dbu [$block getDbUnitsPerMicron]
+set channel_left [expr {round(($margin + $part_width) * $dbu)}]
+set channel_right [expr {round(($margin + $part_width + $channel) * $dbu)}]
+set channel_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $channel_left && [$box xMax] <= $channel_right} {
+        lappend channel_rows [list [$box yMin] [$box yMax]]
+        odb::dbRow_destroy $row
+    }
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] || [$box xMin] < $channel_left || [$box xMax] > $channel_right} {
+        continue
+    }
+    foreach span $channel_rows {
+        if {[$box yMin] >= [lindex $span 0] && [$box yMax] <= [lindex $span 1]} {
+            odb::dbInst_destroy $inst
+            break
+        }
+    }
+}
+
+# regions: the two through-bus stations in the gap row. The placer keeps
+# other cells out of a region, so the regions are cut to about three times
+# the stations' area. The bank logic columns get no region, since the return
+# path's buffers need room beside the bank registers.
 proc region {name box prefix} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -102,10 +128,12 @@ proc region {name box prefix} {
 }
 set gap_bottom [expr {$south_row + $ram_height}]
 set station_length 24.0
-set quarter [expr {($center - $crossbar / 2 + $margin) / 2}]
-region station_a [list [expr {$quarter - $station_length / 2}] $gap_bottom [expr {$quarter + $station_length / 2}] $north_row] u_station_a.
-set quarter [expr {$die_width - $quarter}]
-region station_b [list [expr {$quarter - $station_length / 2}] $gap_bottom [expr {$quarter + $station_length / 2}] $north_row] u_station_b.
+# the stations cut the bus into three equal hops: port to A and B to port
+# take what the port budgets leave, A to B a whole cycle
+set third [expr {$die_width / 3}]
+region station_a [list [expr {$third - $station_length / 2}] $gap_bottom [expr {$third + $station_length / 2}] $north_row] u_station_a.
+set third [expr {$die_width - $third}]
+region station_b [list [expr {$third - $station_length / 2}] $gap_bottom [expr {$third + $station_length / 2}] $north_row] u_station_b.
 
 # pins: AXI north and the streams and scan south, both on M7 above and
 # below the partitions; the through-bus west and east at the gap row
