@@ -164,6 +164,15 @@ turn deep in the frame, stays over 66 in the model. It is listed as open in
 signoff/pending. The testbench workload (forward motion, rows 1 and 2)
 measures 59.3 cycles a pixel against the limit of 69.
 
+The two-grant crossbar was placed again on the floorplan of run C9 (156 um
+crossbar column, long nets on M4 to M7, trial run C10 on commit
+``c0912b2``). Its top synthesized to 91,623 cells against 61,311, and
+placed setup at SS came to WNS -55.6 ps and TNS -5.3 ns, against the 5%
+target of -36 ps, where the one-grant crossbar meets setup. At that size the
+top also nears the sign-off command's fit of about 110,000 cells a level on
+this machine. The crossbar stays at one grant a lane, and the rate stays
+open.
+
 Commands
 ========
 
