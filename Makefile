@@ -154,9 +154,31 @@ bus-latency:
 bus-latency-selftest:
 	scripts/test_check_bus_latency.sh
 
+# flat timing of the routed levels, one session a corner: setup and hold at
+# SS, hold at FF, with the partition's parasitics under each instance
+FLAT_STAGE ?= 8_final
+flat_env = TOP_NETLIST=build/cody_lss/$(FLAT_STAGE).v PART_NETLIST=build/lss_part/$(FLAT_STAGE).v \
+    TOP_SPEF=build/cody_lss/$(FLAT_STAGE).spef PART_SPEF=build/lss_part/$(FLAT_STAGE).spef \
+    MACRO_LIBS="$(LIB_DIR)/fakeram7_256x256.lib $(lss_part_MACRO_LIBS)"
+flat-timing: flat-timing-slow flat-timing-fast
+flat-timing-slow:
+	$(flat_env) CELL_LIBS="$(call corner_libs,SS)" FLAT_CORNER=slow FLAT_CHECKS="setup hold" \
+	    FLAT_SDC=constraints/cody_lss.func.sdc $(LAYOUT) scripts/flat_timing.tcl > build/flat_timing_slow.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)  flat_timing' build/flat_timing_slow.log; exit $$status
+flat-timing-fast:
+	$(flat_env) CELL_LIBS="$(call corner_libs,FF)" FLAT_CORNER=fast FLAT_CHECKS="hold" \
+	    FLAT_SDC=constraints/cody_lss.func.sdc $(LAYOUT) scripts/flat_timing.tcl > build/flat_timing_fast.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)  flat_timing' build/flat_timing_fast.log; exit $$status
+flat-timing-selftest:
+	scripts/test_flat_timing.sh "$(LAYOUT)" "$(call corner_libs,SS)"
+
+# the top's supply feed points for sign-off, from the bump grid over its straps
+power-sources: build/cody_lss/$(FLAT_STAGE).odb
+	$(PYTHON) scripts/bump_sources.py build/cody_lss/$(FLAT_STAGE).def signoff/cody_lss.power.toml
+
 # every check of the project's own with its self-test; any failure fails the run
 OWN_CHECKS := scan-shift scan-shift-selftest reset-check reset-check-selftest bank-latency bank-latency-selftest \
-    bus-latency bus-latency-selftest rules rules-selftest
+    bus-latency bus-latency-selftest rules rules-selftest flat-timing flat-timing-selftest
 checks:
 	$(MAKE) -k $(OWN_CHECKS)
 
@@ -166,7 +188,8 @@ ci:
 
 .PHONY: all part top synth floorplan pdn place abstract clean verify early rules rules-selftest equiv ci FORCE \
     scan-shift scan-shift-lss_part scan-shift-cody_lss scan-shift-selftest reset-check reset-check-selftest \
-    bank-latency bank-latency-selftest bus-latency bus-latency-selftest checks
+    bank-latency bank-latency-selftest bus-latency bus-latency-selftest checks \
+    flat-timing flat-timing-slow flat-timing-fast flat-timing-selftest power-sources
 all: part top
 part: build/lss_part/4_place.odb abstract
 top: build/cody_lss/4_place.odb
