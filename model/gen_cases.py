@@ -43,6 +43,9 @@ CASES = [
     # window; full-scale features, negated on odd pixels, saturate both ways
     Case("outside", lss.yaw_matrix(4.0), [1.5, 0.4, -1.0], 1, 16, 3, 0x10000000, off=3,
          group_range=(-128, -64), feature_scale=255, logit_range=128, noise=4, flip=True),
+    # an OFF of -8 puts the window of row 0 wholly above the image and that of
+    # row 1 on image row 0, which the upward step reaches for the far bins
+    Case("above", np.eye(3), [0.0, -0.05, 0.0], 2, 17, 1, 0x10000000, off=-8),
 ]
 
 
