@@ -92,7 +92,8 @@
       "+test=frames",
       "+test=outside",
       "+test=commit",
-      "+test=errors"
+      "+test=errors",
+      "+test=refill"
     ]
   },
   "spec": "doc/plan.rst",

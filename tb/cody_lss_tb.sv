@@ -145,6 +145,7 @@ module cody_lss_tb;
       "outside": test_outside();
       "commit": test_commit();
       "errors": test_errors();
+      "refill": test_refill();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 

@@ -16,6 +16,11 @@
   bit noc_r_hold = 1'b0;
   int noc_reset_request = 0;
 
+  // error responses on two beats in a row, the first offered while ctrl_clk is at the given level
+  int noc_error_pairs = 0;
+  int noc_error_phase = 0;
+  bit noc_error_follow = 1'b0;
+
   noc_burst_t noc_bursts [$];
   int noc_beat = 0;
   bit noc_r_offered = 1'b0;
@@ -104,6 +109,24 @@
     end
   endfunction
 
+  // row r replaces row r - 10, so it is read only after every pixel of row r - 10 - OFF is on the
+  // feature stream, which every partition needs before it can finish that row
+  int noc_rows_checked = 0;
+
+  function automatic void noc_check_order();
+    int slot;
+    int row;
+    int column;
+    int older;
+    if (!noc_decode(noc_araddr, slot, row, column) || column != 0 || slot != feat_frame_slot) return;
+    older = row - 10 - feat_frame_off;
+    if (older < 0) return;
+    noc_rows_checked++;
+    if (feat_frame_pixels < (older + 1) * WIDTH)
+      fail($sformatf("noc: row %0d of %s is requested before pixel (%0d, %0d) was taken on the feature stream",
+                     row, case_name[slot], WIDTH - 1, older));
+  endfunction
+
   function automatic void noc_forget();
     foreach (row_requested[key])
       if (row_requested[key] > 0 && (!row_completed.exists(key) || row_completed[key] < 45)) row_reread[key] = 1'b1;
@@ -114,6 +137,7 @@
     noc_r_offered = 1'b0;
     noc_drain = 1'b0;
     noc_held_ar = 1'b0;
+    noc_error_follow = 1'b0;
   endfunction
 
   always @(posedge clk) begin
@@ -140,6 +164,7 @@
     end
 
     if (live) begin
+      if (noc_live_last && noc_arvalid === 1'b1 && !(noc_last_arvalid && !noc_last_arready)) noc_check_order();
       if (noc_arvalid === 1'b1 && !noc_arready) noc_ar_waiting++;
       if (noc_arvalid === 1'b1 && noc_arready) noc_take_ar();
       if (noc_rvalid && noc_rready === 1'b1) begin
@@ -196,6 +221,15 @@
           noc_rresp = OKAY;
           if (chance(RANDOM_NOC, noc_error_percent)) begin
             noc_rresp = pick(RANDOM_NOC, 0, 1) == 0 ? SLVERR : 2'b11;
+            noc_errors_sent++;
+          end else if (noc_error_follow) begin
+            noc_rresp = SLVERR;
+            noc_error_follow = 1'b0;
+            noc_errors_sent++;
+          end else if (noc_error_pairs > 0 && noc_beat < 7 && ctrl_clk === 1'(noc_error_phase)) begin
+            noc_rresp = 2'b11;
+            noc_error_follow = 1'b1;
+            noc_error_pairs--;
             noc_errors_sent++;
           end
           noc_rlast = noc_beat == 7;

@@ -5,8 +5,9 @@
     finished = 1'b1;
     $display("checked %0d probability beats (%0d lost to prob_rst_n, %0d held across rst_n), %0d feature beats,",
              prob_beats_checked, prob_beats_dropped, prob_beats_kept, feat_beats_sent);
-    $display("  %0d NoC beats (%0d with an error response, %0d rows read again), %0d through-bus beats, %0d register reads",
-             noc_beats_served, noc_errors_sent, noc_rereads, npu_beats_checked, csr_reads_checked);
+    $display("  %0d NoC beats (%0d with an error response, %0d rows read again, %0d row requests checked in order),",
+             noc_beats_served, noc_errors_sent, noc_rereads, noc_rows_checked);
+    $display("  %0d through-bus beats, %0d register reads", npu_beats_checked, csr_reads_checked);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;

@@ -19,6 +19,12 @@
   int feat_mark_pixel = -1;
   longint unsigned feat_mark_cycle = 0;
   longint unsigned feat_frame_cycle = 0;
+  int feat_hold_pixel = -1;
+
+  // the frame on the stream: its case, OFF, and the pixels taken whole
+  int feat_frame_slot = -1;
+  int feat_frame_off = 0;
+  int feat_frame_pixels = 0;
 
   always @(negedge clk) begin
     int pixel;
@@ -26,9 +32,10 @@
     int key;
 
     if (!feat_offered) begin
-      if (feat_plan.size() > 0 && !feat_hold && !chance(RANDOM_FEAT, feat_gap_percent)) begin
-        pixel = feat_plan[0].first + feat_index / 5;
-        beat = feat_index % 5;
+      pixel = feat_plan.size() > 0 ? feat_plan[0].first + feat_index / 5 : -1;
+      beat = feat_index % 5;
+      if (feat_plan.size() > 0 && !feat_hold && !(beat == 0 && pixel == feat_hold_pixel) &&
+          !chance(RANDOM_FEAT, feat_gap_percent)) begin
         key = pixel * 5 + beat;
         feat_tdata = feat_mem[feat_plan[0].slot * MAX_PIXELS * 5 + key];
         feat_tlast = (beat == 4 && pixel % WIDTH == WIDTH - 1) ^ feat_tlast_flip.exists(key);
@@ -60,7 +67,11 @@
       if (feat_index % 5 == 0 && pixel == 0) begin
         feat_frame_cycle = cycle;
         feat_frames_sent++;
+        feat_frame_slot = feat_plan[0].slot;
+        feat_frame_off = int'($signed(regs_mem[feat_frame_slot * REG_WORDS + 12][7:0]));
+        feat_frame_pixels = 0;
       end
+      if (feat_index % 5 == 4) feat_frame_pixels = pixel + 1;
       feat_index++;
       if (feat_index == feat_plan[0].count * 5) begin
         void'(feat_plan.pop_front());

@@ -27,6 +27,7 @@
       span = prob_mark_cycle - feat_mark_cycle;
       note($sformatf("rows 1 and 2: %0d cycles from the first feature beat to the last probability beat", span));
       $display("FIGURE cycles_per_pixel %0.2f", real'(span) / real'(2 * WIDTH));
+      if (span > 69 * 2 * WIDTH) fail("rows 1 and 2 take more than 69 cycles a pixel");
     end
     expect_frame_end(0, 3 * WIDTH, 1, 32'h1 << FRAME_TAKEN);
   endtask
@@ -415,6 +416,55 @@
     stop_alongside();
     if (noc_errors_sent == 0) fail("no NoC error response was sent");
     expect_frame_end(0, 2 * WIDTH, 1, (32'h1 << FRAME_TAKEN) | (32'h1 << NOC_ERROR));
+  endtask
+
+  // error beats in pairs, the refill held back by the last pixel of a row, a window above the image
+  task automatic test_refill();
+    longint unsigned start;
+    cycle_limit = 120000;
+    load_case(0, "still");
+    load_case(1, "above");
+    noc_latency = 40;
+    power_on(1'b0);
+
+    reg_write(ADDR_IRQ_ENABLE, 32'h1 << NOC_ERROR);
+    program_case(0);
+    commit();
+    feat_hold_pixel = WIDTH - 1;
+    stream(0, 0, WIDTH);
+
+    // the first error beat offered before a rising and before a falling ctrl_clk edge
+    for (int phase = 0; phase < 2; phase++) begin
+      noc_error_phase = phase;
+      noc_error_pairs = 1;
+      start = cycle;
+      while (noc_error_pairs > 0 || noc_error_follow) begin
+        @(negedge clk);
+        if (cycle > start + 20000) give_up("two error beats in a row");
+      end
+      wait_ctrl(8);
+      expect_reg(ADDR_IRQ_STATUS, 32'h1 << NOC_ERROR, 32'h1 << NOC_ERROR,
+                 $sformatf("IRQ_STATUS after two error beats in a row (ctrl_clk %0d)", phase));
+      if (csr_irq !== 1'b1) fail("csr_irq is low with NOC_ERROR set and enabled");
+      reg_write(ADDR_IRQ_STATUS, 32'h1 << NOC_ERROR);
+      expect_irq(1'b0, "after clearing NOC_ERROR");
+    end
+
+    // partitions 0 to 2 finish row 0 while pixel (359, 0) is held, which keeps row 10 out of row 0's slot
+    wait_pixels(WIDTH - 1, 60000);
+    wait_cycles(2000);
+    if (!row_completed.exists(9) || row_completed[9] != 45)
+      fail("rows 0 to 9 were not all read while the frame waited on its last pixel of row 0");
+    feat_hold_pixel = -1;
+    wait_drained(20000);
+    wait_noc_quiet();
+    if (!row_requested.exists(10)) fail("row 10 was not requested once row 0 was finished");
+    if (noc_rows_checked == 0) fail("no refill request was checked against the feature stream");
+    expect_frame_end(0, WIDTH, 1, 32'h1 << FRAME_TAKEN);
+
+    // OFF of -8: row 0 needs no image row and row 1 needs row 0
+    run_frame(1, 2 * WIDTH);
+    expect_frame_end(1, 2 * WIDTH, 2, 32'h1 << FRAME_TAKEN);
   endtask
 
   // frames back to back from two images, writes during a frame, a late commit
