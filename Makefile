@@ -105,6 +105,8 @@ LEVELS := lss_part cody_lss
 verify:
 	$(SIGNOFF) run signoff/lss_part.toml --only lock,design,bench --out build/signoff/lss_part.verify
 	$(SIGNOFF) run signoff/cody_lss.toml --only lock,design,bench --out build/signoff/cody_lss.verify
+	$(SIGNOFF) run signoff/lss_part.toml --only coverage -j $(THREADS) --out build/signoff/lss_part.coverage
+	$(SIGNOFF) run signoff/cody_lss.toml --only coverage -j $(THREADS) --out build/signoff/cody_lss.coverage
 	$(SIGNOFF) run signoff/cody_lss.toml --only mutants -j $(THREADS) --out build/signoff/cody_lss.mutants
 
 early: $(addprefix early-,$(LEVELS))

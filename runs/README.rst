@@ -22,6 +22,7 @@ C4     cody_lss  placement, crossbar region  -3,313    -7,360    n/a        n/a 
 C5     cody_lss  region with fan-in logic    -943      -969      n/a        n/a       n/a   147,539    top placement
 U1     cody_lss  mutants, 25 of 30 caught    n/a       n/a       n/a        n/a       n/a   n/a        mutants
 U2     cody_lss  mutants, 27 of 30 caught    n/a       n/a       n/a        n/a       n/a   n/a        mutants
+V1     cody_lss  coverage, 99.6% and 99.2%   n/a       n/a       n/a        n/a       n/a   n/a        coverage
 =====  ========  ==========================  ========  ========  =========  ========  ====  =========  ========================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.
