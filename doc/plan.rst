@@ -243,7 +243,7 @@ The refused grants cost rate. In the cycle model a lane with a backlog is the
 oldest bidder at several banks at once, and the banks that it refuses are
 lost, about one bank cycle in five. Three of the four pose sets then take 70
 to 73 cycles a pixel where nearly every tap is inside the window, over the 66
-that the plan asks of the model, while the testbench workload measures 59.3.
+that the plan asks of the model, while the testbench workload measures 64.05.
 Letting a lane take two grants, with a two-entry spill queue at its return
 register, brought every set to 66 or below in the model, but at placement it
 added 30,000 cells to the top and missed setup by 1.2 ns on the return path,

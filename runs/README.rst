@@ -26,7 +26,9 @@ C7     cody_lss  and long nets on M4-M7      -176      -16.9     n/a        n/a 
 C8     cody_lss  and no bank regions         0         0         12.2       131       n/a   127,167    top placement
 C9     cody_lss  no channel rows, stations   0         0         12.3       0         n/a   123,764    top placement
 U1     cody_lss  mutants, 25 of 30 caught    n/a       n/a       n/a        n/a       n/a   n/a        mutants
-K1     both      own checks, one miss        n/a       n/a       n/a        n/a       n/a   n/a        own checks
+K1     both      own checks, one miss fixed  n/a       n/a       n/a        n/a       n/a   n/a        own checks
+U2     cody_lss  mutants, 27 of 30 caught    n/a       n/a       n/a        n/a       n/a   n/a        mutants
+V1     cody_lss  coverage, 99.6% and 99.2%   n/a       n/a       n/a        n/a       n/a   n/a        coverage
 =====  ========  ==========================  ========  ========  =========  ========  ====  =========  ========================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.
