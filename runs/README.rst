@@ -29,6 +29,8 @@ U1     cody_lss  mutants, 25 of 30 caught    n/a       n/a       n/a        n/a 
 K1     both      own checks, one miss fixed  n/a       n/a       n/a        n/a       n/a   n/a        own checks
 U2     cody_lss  mutants, 27 of 30 caught    n/a       n/a       n/a        n/a       n/a   n/a        mutants
 V1     cody_lss  coverage, 99.6% and 99.2%   n/a       n/a       n/a        n/a       n/a   n/a        coverage
+U3     cody_lss  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a       n/a   n/a        mutants
+U4     lss_part  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a       n/a   n/a        mutants
 =====  ========  ==========================  ========  ========  =========  ========  ====  =========  ========================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.

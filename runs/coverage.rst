@@ -19,6 +19,10 @@ Check                    Lines           Branches
 ``lss_part``             926 of 926      592 of 592
 =======================  ==============  ==============
 
+The top ran again on commit ``f9ad233``, after the reset changes of the
+four-state check (``build/signoff/lead_cov2``): 99.56% of lines and 99.21%
+of branches.
+
 With the eleven runs before the refill run the top had 1561 lines (99.3%)
 and 870 branches (98.8%), in run ``build/signoff/tests_cov0``. The refill
 run's frame of the case ``above`` added the four places that need a

@@ -2,10 +2,11 @@
 Mutants
 =======
 
-The sign-off command's mutant check runs on the top (the partition is tested
-where it stands). It draws 30 mutants over all modules and 20 more in
-control logic, and needs 26 of 30 and 14 of 20 caught. The draw depends on
-the RTL text alone, so both runs below judged the same 50 mutants.
+The sign-off command's mutant check runs on each level with the top's
+testbench (the partition is tested where it stands). It draws 30 mutants
+over all modules and 20 more in control logic, and needs 26 of 30 and 14 of
+20 caught. The draw depends on the RTL text alone, so U1 and U2 judged the
+same 50 mutants; the reset changes of the four-state check drew anew for U3.
 
 First run (U1)
 ==============
@@ -97,3 +98,34 @@ uses drops that bit, so the mutated design simulates exactly as the
 original (the same 64.05 cycles a pixel and the same result in every run).
 A small test case showed the same select reading unknown in Icarus Verilog
 and the in-range value in Verilator.
+
+Third run and the partition (U3, U4)
+====================================
+
+After the reset changes of the four-state check, the top ran again on commit
+``f9ad233`` at three threads in 13 minutes (``build/signoff/lead_mut2``),
+and the partition for the first time (``build/signoff/lead_part_mut``, 6
+minutes).
+
+=====================  ========  ========  ======
+Draw                   U3 top    U4 part.  Bar
+=====================  ========  ========  ======
+all modules            28 of 30  28 of 30  26
+control logic          19 of 20  17 of 20  14
+=====================  ========  ========  ======
+
+The top's survivors are the arbiter's ``winner[30]`` stuck at 1, the blend's
+index bit 5 and the crossbar's ``granted`` stuck at 0, as above. The
+partition's five survivors have no test yet:
+
+.. code-block:: text
+
+   survivor 18 (all): rtl/lss_blend.v:83: g_lane[0].u_lane.u_blend.digit[1].group[1].low stuck at 0 in 'mid && low'
+   survivor 29 (all): rtl/lss_part.v:510: bit 3 of a constant inverted in 'ob_word == 4'd13'
+   survivor 94 (control): rtl/lss_part.v:485: 'ob_word == 4'd13' inverted, in the logic of ob_word
+   survivor 106 (control): rtl/lss_part.v:399: free_slot inverted
+   survivor 108 (control): rtl/lss_blend.v:216: g_lane[1].u_lane.u_blend.slot[7].pick_hit stuck at 0
+
+The refill run's rows-done check reaches only partition 3's flag, since
+partition 3 finishes every row last in stream order; a mutant in the flags
+of partitions 0 to 2 would likely survive.
