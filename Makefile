@@ -20,6 +20,17 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
 export CELL_LIBS := $(call corner_libs,SS)
 
+# From the clock tree on, layout times a slow and a fast corner. A hardened
+# block's fast view stands beside its slow one.
+fast_macro_libs = $(subst _slow.lib,_fast.lib,$($(1)_MACRO_LIBS))
+corner_env = SLOW_LIBS="$(CELL_LIBS) $($(1)_MACRO_LIBS)" FAST_LIBS="$(call corner_libs,FF) $(call fast_macro_libs,$(1))"
+
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export FILL_CELLS := $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)))
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
 # The platform bars the smallest cells to ease congestion. DFFHQx4 and the
 # falling-edge, set-reset and latch flops have no scan twin, and the scan
 # flops themselves go in after the floorplan.
@@ -37,18 +48,26 @@ lss_part_RTL := $(call design_files,designs/lss_part.json)
 lss_part_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
 lss_part_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 lss_part_BLACKBOXES :=
+lss_part_MACRO_GDS :=
+lss_part_EMPTY_CELLS := fakeregfile_.*
 lss_part_SYNTH_RTL := $(lss_part_RTL)
 lss_part_CLOCKS := clk
 lss_part_PLACE := PLACE_DENSITY=0.70 SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SCAN_CHAINS=8 SCAN_FIRST=0
+lss_part_ROUTE := CLOCK_WIRE_LAYER=M5 CLOCK_SLEW=50 CLOCK_SKEW=25 MEMORY_MASTERS=fakeregfile_.* \
+    MEMORY_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L HOLD_MARGIN=5 ROUTE_ADJUSTMENT=0.25
 
-# top, with the partition as a macro of its placed abstract
+# top, with the partition as a macro of its routed views
 cody_lss_RTL := $(call design_files,design.json)
 cody_lss_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib build/lss_part/lss_part_slow.lib
 cody_lss_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef build/lss_part/lss_part.lef
 cody_lss_BLACKBOXES := lss_part
+cody_lss_MACRO_GDS := build/lss_part/8_final.gds
+cody_lss_EMPTY_CELLS := fakeram7_.*
 cody_lss_SYNTH_RTL := $(cody_lss_RTL)
 cody_lss_CLOCKS := clk ctrl_clk
 cody_lss_PLACE := PLACE_DENSITY=0.65 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SCAN_CHAINS=8 SCAN_FIRST=32
+cody_lss_ROUTE := CLOCK_WIRE_LAYER=M5 CLOCK_SLEW=50 CLOCK_SKEW=25 MEMORY_MASTERS=fakeram7_.* \
+    MEMORY_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L HOLD_MARGIN=5 ROUTE_ADJUSTMENT=0.25
 
 level_env = LEVEL=$(1) LEVEL_DIR=build/$(1) DESIGN_TOP=$(1) FLOW_SDC=constraints/$(1).flow.sdc \
     MACRO_LIBS="$($(1)_MACRO_LIBS)" MACRO_LEFS="$($(1)_MACRO_LEFS)"
@@ -82,19 +101,53 @@ build/$(1)/4_place.inputs: build/$(1)/3_pdn.odb flow/setup.tcl flow/place.tcl fl
 	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE))
 build/$(1)/4_place.odb: build/$(1)/4_place.inputs
 	$$(call level_env,$(1)) $$($(1)_PLACE) DONT_USE="$$(LAYOUT_DONT_USE)" $$(LAYOUT) flow/place.tcl > build/$(1)/4_place.log 2>&1
+
+build/$(1)/5_cts.inputs: build/$(1)/4_place.odb flow/corners.tcl $$(LAYOUT_HOOKS) flow/cts.tcl flow/report.tcl \
+        constraints/$(1).sdc $$($(1)_MACRO_LIBS) $$(call fast_macro_libs,$(1)) FORCE
+	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE) $$($(1)_ROUTE))
+build/$(1)/5_cts.odb: build/$(1)/5_cts.inputs
+	$$(call level_env,$(1)) $$(call corner_env,$(1)) $$($(1)_PLACE) $$($(1)_ROUTE) DONT_USE="$$(LAYOUT_DONT_USE)" \
+	    $$(LAYOUT) flow/cts.tcl > build/$(1)/5_cts.log 2>&1
+
+build/$(1)/6_groute.inputs: build/$(1)/5_cts.odb flow/corners.tcl $$(LAYOUT_HOOKS) flow/groute.tcl flow/report.tcl \
+        constraints/$(1).sdc FORCE
+	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE) $$($(1)_ROUTE))
+build/$(1)/6_groute.odb: build/$(1)/6_groute.inputs
+	$$(call level_env,$(1)) $$(call corner_env,$(1)) $$($(1)_PLACE) $$($(1)_ROUTE) DONT_USE="$$(LAYOUT_DONT_USE)" \
+	    $$(LAYOUT) flow/groute.tcl > build/$(1)/6_groute.log 2>&1
+
+build/$(1)/7_route.inputs: build/$(1)/6_groute.odb flow/corners.tcl $$(LAYOUT_HOOKS) flow/route.tcl \
+        constraints/$(1).sdc FORCE
+	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE) $$($(1)_ROUTE))
+build/$(1)/7_route.odb: build/$(1)/7_route.inputs
+	$$(call level_env,$(1)) $$(call corner_env,$(1)) $$($(1)_PLACE) $$($(1)_ROUTE) DONT_USE="$$(LAYOUT_DONT_USE)" \
+	    $$(LAYOUT) flow/route.tcl > build/$(1)/7_route.log 2>&1
+
+build/$(1)/8_final.inputs: build/$(1)/7_route.odb flow/corners.tcl $$(LAYOUT_HOOKS) flow/final.tcl flow/report.tcl \
+        constraints/$(1).sdc FORCE
+	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE) $$($(1)_ROUTE) "$$(FILL_CELLS)")
+build/$(1)/8_final.odb: build/$(1)/8_final.inputs
+	$$(call level_env,$(1)) $$(call corner_env,$(1)) $$($(1)_PLACE) $$($(1)_ROUTE) DONT_USE="$$(LAYOUT_DONT_USE)" \
+	    $$(LAYOUT) flow/final.tcl > build/$(1)/8_final.log 2>&1
+
+# The memories without a layout stay empty cells in the GDS.
+build/$(1)/8_final.gds: build/$(1)/8_final.odb scripts/merge_gds.py $$($(1)_MACRO_GDS)
+	$$(KLAYOUT_PYTHON) scripts/merge_gds.py build/$(1)/8_final.def $$@ --tech $$(LAYER_MAP) \
+	    --lef $$(TECH_LEF) $$(CELL_LEFS) $$($(1)_MACRO_LEFS) --gds $$(CELL_GDS) $$($(1)_MACRO_GDS) \
+	    --empty '$$($(1)_EMPTY_CELLS)' > build/$(1)/8_final_gds.log 2>&1
 endef
 $(eval $(call level_stages,lss_part))
 $(eval $(call level_stages,cody_lss))
 
-# partition abstract from its placement, one session a corner so that each
+# partition views from its routed layout, one session a corner so that each
 # view keeps its own clock to output
 PART_VIEWS := build/lss_part/lss_part_slow.lib build/lss_part/lss_part_typical.lib build/lss_part/lss_part_fast.lib
 VIEW_CORNER_slow := SS
 VIEW_CORNER_typical := TT
 VIEW_CORNER_fast := FF
-build/lss_part/lss_part.lef: build/lss_part/4_place.odb flow/abstract.tcl
+build/lss_part/lss_part.lef: build/lss_part/8_final.odb flow/abstract.tcl
 	$(call level_env,lss_part) $(LAYOUT) flow/abstract.tcl > build/lss_part/abstract.log 2>&1
-build/lss_part/lss_part_%.lib: build/lss_part/4_place.odb flow/abstract.tcl constraints/lss_part.sdc constraints/lss_part.view.sdc
+build/lss_part/lss_part_%.lib: build/lss_part/8_final.odb flow/abstract.tcl constraints/lss_part.sdc constraints/lss_part.view.sdc
 	$(call level_env,lss_part) CELL_LIBS="$(call corner_libs,$(VIEW_CORNER_$*))" VIEW=$* \
 	    $(LAYOUT) flow/abstract.tcl > build/lss_part/abstract_$*.log 2>&1
 
@@ -122,11 +175,18 @@ equiv-%: build/%/4_place.odb
 	LEVEL=$* MACRO_LIBS="$($*_MACRO_LIBS)" RTL_FILES="$($*_RTL)" BLACKBOXES="$($*_BLACKBOXES)" \
 	    CLOCKS="$($*_CLOCKS)" $(PROVE_NETLIST) $* build/$*/4_place.v
 
+# sign-off of a routed level: slack and limits alone, or every check
+slack-%: build/%/8_final.odb
+	$(SIGNOFF) run signoff/$*.toml --only slack,electrical --out build/signoff/$*.slack
+signoff-%: build/%/8_final.gds
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --out build/signoff/$*.full
+
 # continuous integration: every check runs, and any failure fails the run
 ci:
 	$(MAKE) -k verify part top early rules rules-selftest equiv
 
-.PHONY: all part top synth floorplan pdn place abstract clean verify early rules rules-selftest equiv ci FORCE
+.PHONY: all part top synth floorplan pdn place route gds abstract signoff clean verify early rules rules-selftest \
+    equiv ci FORCE
 all: part top
 part: build/lss_part/4_place.odb abstract
 top: build/cody_lss/4_place.odb
@@ -134,15 +194,17 @@ synth: build/lss_part/1_synth.v build/cody_lss/1_synth.v
 floorplan: build/lss_part/2_floorplan.odb build/cody_lss/2_floorplan.odb
 pdn: build/lss_part/3_pdn.odb build/cody_lss/3_pdn.odb
 place: build/lss_part/4_place.odb build/cody_lss/4_place.odb
+route: build/lss_part/8_final.odb
+gds: build/lss_part/8_final.gds
+signoff: signoff-lss_part
 abstract: build/lss_part/lss_part.lef $(PART_VIEWS)
 
 clean:
 	rm -rf build/lss_part build/cody_lss
 
 # picture of the placed top for the README
-PICTURE_PYTHON ?= $(PYTHON_EXE)
 doc/images/cody_lss_placed.png: build/cody_lss/4_place.odb scripts/layout_picture.py
-	$(PICTURE_PYTHON) scripts/layout_picture.py build/cody_lss/4_place.def $@ $(abspath $(TECH_LEF) $(CELL_LEFS) \
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py build/cody_lss/4_place.def $@ $(abspath $(TECH_LEF) $(CELL_LEFS) \
 	    $(lss_part_MACRO_LEFS) $(cody_lss_MACRO_LEFS))
 picture: doc/images/cody_lss_placed.png
 .PHONY: picture

@@ -1,0 +1,105 @@
+source flow/corners.tcl
+read_db $level_dir/4_place.odb
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+
+# port buffers
+buffer_ports
+detailed_placement
+
+# The memories' clock pins leave the clock net while the tree is built.
+# Left on, the builder gives them a macro tree of their own and clocks them
+# well ahead of the registers around them.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![regexp "^($::env(MEMORY_MASTERS))\$" [$master getName]]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property [get_property $pin liberty_port] is_clock]} {
+            set iterm [$block findITerm [get_full_name $pin]]
+            dict lappend memory_clocks [$inst getName] $iterm
+            $iterm disconnect
+        }
+    }
+}
+
+# tree
+build_clock_tree $::env(CLOCK_SLEW) $::env(CLOCK_SKEW)
+
+# Leaf nets are those that a single-input cell of the tree drives into
+# register clock pins; clock gates are left out.
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+    set net [[$block findITerm [get_full_name $pin]] getNet]
+    if {$net eq "NULL" || [dict exists $leaves $net]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set inputs [lmap iterm [[$driver getInst] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    if {[llength $inputs] == 1} {
+        dict set leaves $net [list {*}[lrange [$driver getAvgXY] 1 2] [[lindex $inputs 0] getNet]]
+    }
+}
+
+# Each memory gets a buffer of its own at its clock pins, fed from the net
+# ahead of the nearest leaf driver, so that it is clocked with the
+# registers. A memory clock pin loads as much as fifty register clock pins.
+dict for {name iterms} $memory_clocks {
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    set best inf
+    dict for {net place} $leaves {
+        lassign $place leaf_x leaf_y feed
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $feed
+        }
+    }
+    set pins {}
+    foreach iterm $iterms {
+        $iterm connect $nearest
+        lappend pins $name/[[$iterm getMTerm] getName]
+    }
+    insert_buffer -buffer_cell $::env(MEMORY_CLOCK_BUFFER) -load_pins $pins \
+        -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+        -buffer_name clkbuf_memory -net_name clknet_memory
+    puts "$name: clock from [$nearest getName]"
+}
+detailed_placement
+
+# Port budgets now count from the tree's mean arrival, so the constraints
+# are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set stage 5_cts_tree
+source flow/report.tcl
+
+# repair at both corners
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db $level_dir/5_cts.odb
+
+# results
+estimate_parasitics -placement
+set stage 5_cts
+source flow/report.tcl
+report_cts -out_file $reports/5_cts_tree.rpt

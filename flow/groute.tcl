@@ -1,0 +1,39 @@
+source flow/corners.tcl
+read_db $level_dir/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+
+# global route
+global_route -congestion_report_file $reports/6_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+set stage 6_groute_first
+source flow/report.tcl
+
+# antennas
+repair_antennas
+check_antennas -report_file $reports/6_groute_antennas.rpt
+
+# repair on global-route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# a full route again gives the guides and the overflow of the repaired netlist
+global_route -verbose
+
+write_db $level_dir/6_groute.odb
+
+# results
+estimate_parasitics -global_routing
+set stage 6_groute
+source flow/report.tcl
