@@ -202,9 +202,12 @@ abstract: build/lss_part/lss_part.lef $(PART_VIEWS)
 clean:
 	rm -rf build/lss_part build/cody_lss
 
-# picture of the placed top for the README
+# pictures of the placed top and the routed partition for the README
 doc/images/cody_lss_placed.png: build/cody_lss/4_place.odb scripts/layout_picture.py
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py build/cody_lss/4_place.def $@ $(abspath $(TECH_LEF) $(CELL_LEFS) \
 	    $(lss_part_MACRO_LEFS) $(cody_lss_MACRO_LEFS))
-picture: doc/images/cody_lss_placed.png
+doc/images/lss_part_routed.png: build/lss_part/8_final.odb scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py build/lss_part/8_final.def $@ $(abspath $(TECH_LEF) $(CELL_LEFS) \
+	    $(lss_part_MACRO_LEFS))
+picture: doc/images/cody_lss_placed.png doc/images/lss_part_routed.png
 .PHONY: picture
