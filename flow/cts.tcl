@@ -88,9 +88,11 @@ estimate_parasitics -placement
 set stage 5_cts_tree
 source flow/report.tcl
 
-# repair at both corners
+# Repair at both corners. Each cell keeps its threshold voltage, since
+# resizing the whole netlist here took the SLVT share from 21% to 26% of
+# the cells.
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_vt_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_design
 detailed_placement

@@ -22,7 +22,7 @@ check_antennas -report_file $reports/6_groute_antennas.rpt
 # repair on global-route parasitics
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_vt_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
