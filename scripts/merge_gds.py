@@ -28,8 +28,13 @@ def main():
     layout = db.Layout()
     layout.read(args.design, options)
     top = layout.top_cell()
+
+    # A block's GDS carries its own copies of the kit's cells: the first
+    # layout read of a cell is kept, and placeholders are filled.
+    library_options = db.LoadLayoutOptions()
+    library_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     for library in args.gds:
-        layout.read(library)
+        layout.read(library, library_options)
 
     # only what the design instantiates
     merged = db.Layout()
