@@ -31,7 +31,7 @@ model = ["tb/models/fakeregfile_128x64.v"]
 [[macro]]
 name = "lss_part"
 lef = "build/lss_part/lss_part.lef"
-gds = "build/lss_part/final.gds"
+gds = "build/lss_part/8_final.gds"
 lib = { slow = "build/lss_part/lss_part_slow.lib", typical = "build/lss_part/lss_part_typical.lib", fast = "build/lss_part/lss_part_fast.lib" }
 
 [[inserted]]

@@ -2,9 +2,9 @@ include = "signoff/lss_part.limits.toml"
 design = "designs/lss_part.json"
 
 [files]
-synth = "build/lss_part/synth.v"
-def = "build/lss_part/final.def"
-gds = "build/lss_part/final.gds"
+synth = "build/lss_part/1_synth.v"
+def = "build/lss_part/8_final.def"
+gds = "build/lss_part/8_final.gds"
 
 [[mode]]
 name = "func"
