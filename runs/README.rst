@@ -3,10 +3,14 @@ Runs
 ====
 
 One row a run that decided something. Slack is setup at SS with 5% OCV and
-20 ps uncertainty, by placement estimates with ideal clocks, and hold is at
-SS with ideal clocks. Global routing, detailed routing and DRC have not been
-run yet, so overflow and DRC counts are empty. Cells are those of the
-placed netlist unless the stage is synthesis. Each record names its commit.
+20 ps uncertainty. Up to placement it is taken by placement estimates with
+ideal clocks, and hold is at SS with ideal clocks. R1 gives the layout
+tool's estimates after the clock tree. From R2 on, setup and hold are the
+sign-off command's figures on its own extraction with propagated clocks,
+and hold is the worst over SS, TT and FF. Overflow is that of global
+routing and DRC the router's violations. Cells are those of the placed or
+routed netlist, taps and macros included, unless the stage is synthesis.
+Each record names its commit.
 
 =====  ========  ==========================  ========  ========  =========  ========  ====  =========  ========================
 Run    Level     Stage reached               WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC   Cells      Record
@@ -21,6 +25,10 @@ C3     cody_lss  placement, port stations    -589      -235.6    n/a        n/a 
 C4     cody_lss  placement, crossbar region  -3,313    -7,360    n/a        n/a       n/a   n/a        top placement
 C5     cody_lss  region with fan-in logic    -943      -969      n/a        n/a       n/a   147,539    top placement
 U1     cody_lss  mutants, 25 of 30 caught    n/a       n/a       n/a        n/a       n/a   n/a        mutants
+R1     lss_part  clock tree, first try       0         0         0          n/a       n/a   n/a        partition route
+R2     lss_part  routed, whole sign-off      0         0         +5.3       0         0     67,022     partition route
+R3     lss_part  register-file straps        0         0         +5.0       0         0     66,837     partition route
+R4     lss_part  repairs keep Vt             0         0         +5.6       0         0     67,151     partition route
 =====  ========  ==========================  ========  ========  =========  ========  ====  =========  ========================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.

@@ -1,0 +1,152 @@
+===============
+Partition route
+===============
+
+``lss_part`` was taken from its placement (P1) through the clock tree, global
+and detailed routing, fill and extraction to a GDS, and its LEF and timing
+views were written again from the routed layout, one corner a session. The
+flow runs at the slow and the fast corner from the tree on, and repairs
+setup and hold after the tree and again on global-route parasitics. R1 was
+a first try of the clock tree stage. R2 was made by the scripts of
+``53d4a75``, R3 on ``1973245`` and R4 on ``44af723``, and R4 is the layout
+that the figures below describe.
+
+Register-file clocks
+====================
+
+The tree is built with the register files' clock pins taken off the clock
+net, so that they do not get a macro tree of their own. In R1 these pins were
+then put on the nearest leaf net. Each of the four pins loads 25 fF, as
+much as fifty register clock pins, so that leaf reached 156 ps of slew and
+clocked the register files 70 ps after the registers (310 ps against 231 to
+243 ps at SS). Each register file now has its own BUFx12f at its clock
+pins, fed from the net ahead of the nearest leaf buffer. In R4 their pins
+are clocked at 234 and 239 ps (late, SS, on extracted wires), and no
+register clock pin is over 50 ps of slew at SS.
+
+Hold at the ports
+=================
+
+Port budgets count from the clock at a register near the mean arrival,
+taken early, while the capturing register is taken late. With 5% derates
+on a 235 ps tree an input that goes straight to a register missed hold by
+up to 61 ps at SS. R1 had no port buffers and hold repair added 4,446
+buffers after the tree. With a buffer on every port, which the electrical
+check also asks for, it adds about 3,250 after the tree and 590 on the
+global routes. The register files' inputs need 50 ps of hold at every
+corner and take most of the rest.
+
+Drop at the register files
+==========================
+
+The first whole sign-off run (R2) read 2.0% of static drop on VDD and 1.9%
+on VSS, against the partition's 1.0%, all of it at the 64x64 register file.
+It draws 8.9 mW at the workload, and the core's M5 straps crossed it once,
+so its whole current came up through one strap. The register files' grid now
+has its own M5 straps at 1.08 um, joined to their M4 rails and to the M6
+straps, with a vertical halo of 1 um so that the core straps still reach the
+rails beside the macros. R3 read 0.77% and 0.84%.
+
+Threshold voltage
+=================
+
+The repairs after the tree size the whole netlist together. In R3 that took
+the SLVT share from 21.0% at placement to 26.1%, over the quarter that the
+design allows. From R4 on these repairs keep each cell's threshold voltage,
+and the share is 19.2% with setup still met.
+
+Results
+=======
+
+Slack is the sign-off command's, on its own extraction with propagated
+clocks. Hold is the worst over SS, TT and FF, which in R2 and R4 is at FF.
+
+==============================  ==============  ==============  ==============  ==============
+Figure                          P1 (placed)     R2              R3              R4
+==============================  ==============  ==============  ==============  ==============
+setup slack at SS               0 ps, ideal     +11.9 ps        +15.4 ps        +14.0 ps
+                                clocks
+hold slack                      -8.7 ps at SS,  +5.3 ps         +5.0 ps         +5.6 ps
+                                ideal clocks
+static drop, VDD and VSS        not run         2.0%, 1.9%      0.77%, 0.84%    0.77%, 0.84%
+global-route overflow           not run         0               0               0
+router violations               not run         0               0               0
+cells, taps and macros          61,652          67,022          66,837          67,151
+included
+utilization                     69%             73%             73%             73%
+SLVT share                      21.0%           23.1%           26.1%           19.2%
+==============================  ==============  ==============  ==============  ==============
+
+In R4 the tree has 513 buffers, the register files' own two included, and
+59 clock gates, with 227 to 239 ps of latency at SS and 12 ps of skew by
+the tree builder. Hold repair added 3,838 buffers in all. ASAP7's technology
+LEF has no antenna rules, so the antenna checks find nothing by
+construction.
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 227.3 - 239.4 ps, skew 12.2 ps, largest slew at a register 49.4 ps, wire 16925 um
+   5_cts_tree slow: setup slack -116.6 TNS -216.7, hold slack -40.3 TNS -15245.7 ps
+   5_cts slow: setup slack 10.7 TNS 0.0, hold slack 15.8 TNS 0.0 ps
+   Total          1731832        500488           28.90%             0 /  0 /  0
+   6_groute slow: setup slack 4.7 TNS 0.0, hold slack 17.8 TNS 0.0 ps
+   7_route: 0 routing violations
+   8_final slow: setup slack 9.7 TNS 0.0, hold slack 16.0 TNS 0.0 ps
+   8_final fast: setup slack 304.1 TNS 0.0, hold slack 5.7 TNS 0.0 ps
+
+The setup miss right after the tree lies on the clock gates' enables, since
+the gates are clocked about 110 ps ahead of the registers. Repair closes it.
+
+Stage times
+===========
+
+Wall times of R4 at four threads. Each stage peaks under 1.4 GB.
+
+==================================  ==========
+Step                                Wall time
+==================================  ==========
+placement (R3)                      12 s
+clock tree and repair               19 s
+global route and repair             8 s
+detailed route                      8 s
+fill, checks and extraction         5 s
+GDS merge                           6 s
+LEF and three timing views          12 s
+sign-off, slack and electrical      2 min 11 s
+sign-off, whole run                 29 min 29 s
+==================================  ==========
+
+Sign-off
+========
+
+The whole sign-off run on R4 is open on two checks and passes the rest.
+The clocks reach the port registers within 6.2 ps of their mean arrival at
+every corner (35.7 ps allowed), and the slowest register clock pin has 34 ps
+of slew at TT. The workload draws 51.1 mW at TT, and the mutant run catches
+28 of 30 over all modules and 17 of 20 in control logic.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 439 s
+   PASS  ir           2 of 2 items passed, 1244 s
+   PASS  clocks       10 of 10 items passed, 1328 s
+   PASS  drc          3 of 3 items passed, 1495 s
+   OPEN  gatesim      0 of 22 items passed, 1548 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN lss_part (not signed off): 25 passed; open: gatesim, record; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+Every gate-level test fails from the all-ones start, on the synthesized
+netlist as much as on the routed one. At 0 ns, before reset has acted, the
+register-file model sees a read and a write of word 127 at one edge and
+stops the run. The layout does not cause it, and it stands in the pending
+list. The figure record is written once a whole run passes.
+
+Not done
+========
+
+The ASAP7 kit has one set of extraction rules, so one SPEF serves the slow,
+typical and fast corners, and the views of all three read it. The register
+files have no layout and are empty cells in the GDS, so DRC and LVS take them
+as their LEF pins. The views were written but not yet read by the top,
+whose tree must allow for the partition's 205 ps of mean clock arrival at
+SS. The top has not been taken past placement with these scripts.
