@@ -139,7 +139,9 @@ Every gate-level test fails from the all-ones start, on the synthesized
 netlist as much as on the routed one. At 0 ns, before reset has acted, the
 register-file model sees a read and a write of word 127 at one edge and
 stops the run. The layout does not cause it, and it stands in the pending
-list. The figure record is written once a whole run passes.
+list. The figure record is written once a whole run passes. The project's
+own equivalence step, run on the routed netlist as well as on the placed
+one, proves both equal to the RTL with ``scan_en`` held at 0.
 
 Not done
 ========
