@@ -3,11 +3,15 @@ Runs
 ====
 
 One row a run that decided something. Slack is setup at SS with 5% OCV and
-20 ps uncertainty, by placement estimates with ideal clocks, and hold is at
-SS with ideal clocks. Overflow is that of a trial global route of the
-placement, without repair, where one was run. Detailed routing and DRC have
-not been run yet. Cells are those of the
-placed netlist unless the stage is synthesis. Each record names its commit.
+20 ps uncertainty. Up to placement it is taken by placement estimates with
+ideal clocks, and hold is at SS with ideal clocks. R1 gives the layout
+tool's estimates after the clock tree. From R2 on, setup and hold are the
+sign-off command's figures on its own extraction with propagated clocks,
+and hold is the worst over SS, TT and FF. Overflow is that of global
+routing (for C8 and C9 a trial global route of the placement, without
+repair) and DRC the router's violations. Cells are those of the placed or
+routed netlist, taps and macros included, unless the stage is synthesis.
+Each record names its commit.
 
 =====  ========  ==========================  ========  ========  =========  ========  ====  =========  ========================
 Run    Level     Stage reached               WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC   Cells      Record
@@ -31,6 +35,10 @@ U2     cody_lss  mutants, 27 of 30 caught    n/a       n/a       n/a        n/a 
 V1     cody_lss  coverage, 99.6% and 99.2%   n/a       n/a       n/a        n/a       n/a   n/a        coverage
 U3     cody_lss  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a       n/a   n/a        mutants
 U4     lss_part  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a       n/a   n/a        mutants
+R1     lss_part  clock tree, first try       0         0         0          n/a       n/a   n/a        partition route
+R2     lss_part  routed, whole sign-off      0         0         +5.3       0         0     67,022     partition route
+R3     lss_part  register-file straps        0         0         +5.0       0         0     66,837     partition route
+R4     lss_part  repairs keep Vt             0         0         +5.6       0         0     67,151     partition route
 =====  ========  ==========================  ========  ========  =========  ========  ====  =========  ========================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.
