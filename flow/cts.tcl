@@ -34,7 +34,30 @@ foreach inst [$block getInsts] {
 build_clock_tree $::env(CLOCK_SLEW) $::env(CLOCK_SKEW)
 
 # Leaf nets are those that a single-input cell of the tree drives into
-# register clock pins; clock gates are left out.
+# register clock pins. A leaf behind a clock gate or an odd number of
+# inverters is left out, since a memory hung there would be gated or clocked
+# on the falling edge.
+proc clock_parity {net} {
+    set parity 0
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return -1
+        }
+        set inst [$driver getInst]
+        set inputs [lmap iterm [$inst getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }]
+        if {[llength $inputs] != 1} {
+            return -1
+        }
+        if {[regexp {INV} [[$inst getMaster] getName]]} {
+            set parity [expr {1 - $parity}]
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return $parity
+}
 set leaves {}
 foreach pin [all_registers -clock_pins] {
     set net [[$block findITerm [get_full_name $pin]] getNet]
@@ -48,7 +71,7 @@ foreach pin [all_registers -clock_pins] {
     set inputs [lmap iterm [[$driver getInst] getITerms] {
         expr {[$iterm isInputSignal] ? $iterm : [continue]}
     }]
-    if {[llength $inputs] == 1} {
+    if {[llength $inputs] == 1 && [clock_parity [[lindex $inputs 0] getNet]] == 0} {
         dict set leaves $net [list {*}[lrange [$driver getAvgXY] 1 2] [[lindex $inputs 0] getNet]]
     }
 }

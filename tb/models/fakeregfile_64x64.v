@@ -18,14 +18,15 @@ module fakeregfile_64x64 (
     end
   end
 
-  // a read of the word written at the same edge returns the old data, which the
-  // design must not rely on
+  // A read of the word written at the same edge returns unknown data, which
+  // the design must not use. It is no error in itself, since registers that
+  // start at random, before reset or during scan shift, can ask for both.
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
-    end
-    if (ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in) begin
-      $error("read and write of word %0d at one edge", raddr_in);
+      if (wen_in === 1'b1 && raddr_in === waddr_in)
+        rdata_out <= {64{1'bx}};
+      else
+        rdata_out <= mem[raddr_in];
     end
   end
 
