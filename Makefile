@@ -175,14 +175,22 @@ rules-selftest: build/lss_part/4_place.odb build/cody_lss/4_place.odb
 	scripts/test_check_floorplan.sh build/lss_part/4_place.def build/lss_part/1_synth.v build/cody_lss/4_place.def \
 	    $(CELL_LEFS) $(lss_part_MACRO_LEFS) $(cody_lss_MACRO_LEFS)
 
+# equivalence of each level's last netlist, the routed one by default
+EQUIV_STAGE ?= 8_final
 equiv: $(addprefix equiv-,$(LEVELS))
-equiv-%: build/%/4_place.odb
+equiv-%: build/%/$(EQUIV_STAGE).odb
 	LEVEL=$* MACRO_LIBS="$($*_MACRO_LIBS)" RTL_FILES="$($*_RTL)" BLACKBOXES="$($*_BLACKBOXES)" \
-	    CLOCKS="$($*_CLOCKS)" $(PROVE_NETLIST) $* build/$*/4_place.v
+	    CLOCKS="$($*_CLOCKS)" $(PROVE_NETLIST) $* build/$*/$(EQUIV_STAGE).v
 
-# own simulation checks, on the netlists of NETLIST_STAGE (placed until the
-# layout is routed)
-NETLIST_STAGE ?= 4_place
+# the sign-off command's checks of a routed layout that CI holds: constraints
+# that match nothing, unconstrained ends, macros, supplies, routing and slack
+LAYOUT_CHECKS := sdc,constrained,exceptions,placement,macros,grid,routing,slack
+layout: $(addprefix layout-,$(LEVELS))
+layout-%: build/%/8_final.odb
+	$(SIGNOFF) run signoff/$*.toml --only $(LAYOUT_CHECKS) -j $(THREADS) --out build/signoff/$*.layout
+
+# own simulation checks, on the netlists of NETLIST_STAGE
+NETLIST_STAGE ?= 8_final
 export SIMULATE_BENCH
 
 scan-shift: $(addprefix scan-shift-,$(LEVELS))
@@ -243,14 +251,30 @@ slack-%: build/%/8_final.odb
 signoff-%: build/%/8_final.gds
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --out build/signoff/$*.full
 
+# CI runs each own check through own_check.sh, which counts a failure as open
+# only while signoff/pending lists the check with its figure
+OWN_CHECK_KEYS := scan-shift:scan_shift_simulation reset-check:four_state_reset_check \
+    bank-latency:bank_latency bus-latency:through_bus_latency flat-timing:flat_timing
+checks-ci:
+	status=0; for pair in $(OWN_CHECK_KEYS); do \
+	    scripts/own_check.sh $${pair#*:} $(MAKE) $${pair%%:*} || status=1; done; exit $$status
+checks-selftest: scan-shift-selftest reset-check-selftest bank-latency-selftest bus-latency-selftest \
+        flat-timing-selftest rules-selftest
+	scripts/test_own_check.sh
+
 # continuous integration: every check runs, and any failure fails the run
 ci:
-	$(MAKE) -k verify part top early rules rules-selftest equiv
+	$(MAKE) -k verify part build/cody_lss/8_final.gds early rules equiv layout checks-ci checks-selftest
+
+# every level from a clean build to GDS, the whole sign-off run of each and
+# the project's own checks
+signoff: build/lss_part/8_final.gds build/cody_lss/8_final.gds
+	$(MAKE) -k signoff-lss_part signoff-cody_lss checks
 
 .PHONY: all part top synth floorplan pdn place route gds abstract signoff clean verify early rules rules-selftest \
     equiv ci FORCE scan-shift scan-shift-lss_part scan-shift-cody_lss scan-shift-selftest reset-check \
     reset-check-selftest bank-latency bank-latency-selftest bus-latency bus-latency-selftest checks \
-    flat-timing flat-timing-slow flat-timing-fast flat-timing-selftest power-sources
+    flat-timing flat-timing-slow flat-timing-fast flat-timing-selftest power-sources layout checks-ci checks-selftest
 all: part top
 part: build/lss_part/4_place.odb abstract
 top: build/cody_lss/4_place.odb
@@ -258,9 +282,8 @@ synth: build/lss_part/1_synth.v build/cody_lss/1_synth.v
 floorplan: build/lss_part/2_floorplan.odb build/cody_lss/2_floorplan.odb
 pdn: build/lss_part/3_pdn.odb build/cody_lss/3_pdn.odb
 place: build/lss_part/4_place.odb build/cody_lss/4_place.odb
-route: build/lss_part/8_final.odb
-gds: build/lss_part/8_final.gds
-signoff: signoff-lss_part
+route: build/lss_part/8_final.odb build/cody_lss/8_final.odb
+gds: build/lss_part/8_final.gds build/cody_lss/8_final.gds
 abstract: build/lss_part/lss_part.lef $(PART_VIEWS)
 
 clean:
