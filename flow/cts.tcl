@@ -72,22 +72,23 @@ foreach pin [all_registers -clock_pins] {
         expr {[$iterm isInputSignal] ? $iterm : [continue]}
     }]
     if {[llength $inputs] == 1 && [clock_parity [[lindex $inputs 0] getNet]] == 0} {
-        dict set leaves $net [list {*}[lrange [$driver getAvgXY] 1 2] [[lindex $inputs 0] getNet]]
+        dict set leaves $net [lrange [$driver getAvgXY] 1 2]
     }
 }
 
-# Each memory gets a buffer of its own at its clock pins, fed from the net
-# ahead of the nearest leaf driver, so that it is clocked with the
-# registers. A memory clock pin loads as much as fifty register clock pins.
+# Each memory gets a buffer of its own at its clock pins, fed from the
+# nearest leaf net, so that it is clocked with the registers around it, a
+# buffer's delay after them. A memory clock pin loads as much as fifty
+# register clock pins.
 dict for {name iterms} $memory_clocks {
     lassign [[lindex $iterms 0] getAvgXY] found x y
     set best inf
     dict for {net place} $leaves {
-        lassign $place leaf_x leaf_y feed
+        lassign $place leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best} {
             set best $distance
-            set nearest $feed
+            set nearest $net
         }
     }
     set pins {}

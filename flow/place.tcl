@@ -7,14 +7,22 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set density $::env(PLACE_DENSITY)
 
 # first placement gives the scan order
-global_placement -density $density
+# room beside each cell for pin access where the level asks for it
+if {[info exists ::env(PLACE_PADDING)]} {
+    set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+}
+set routability {}
+if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY)} {
+    set routability -routability_driven
+}
+global_placement -density $density {*}$routability
 source flow/scan_stitch.tcl
 if {[info exists ::env(PLACE_HOOK)]} {
     source $::env(PLACE_HOOK)
 }
 
 # timing-driven placement with the chains in place
-global_placement -density $density -timing_driven -incremental
+global_placement -density $density -timing_driven {*}$routability -incremental
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,12 +1,12 @@
-include = "signoff/cody_lss.limits.toml"
+include = ["signoff/cody_lss.limits.toml", "signoff/cody_lss.power.toml"]
 design = "design.json"
 patience = 3
 related_clocks = [["clk", "ctrl_clk"]]
 
 [files]
-synth = "build/cody_lss/synth.v"
-def = "build/cody_lss/final.def"
-gds = "build/cody_lss/final.gds"
+synth = "build/cody_lss/1_synth.v"
+def = "build/cody_lss/8_final.def"
+gds = "build/cody_lss/8_final.gds"
 
 [[mode]]
 name = "func"
