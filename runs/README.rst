@@ -39,6 +39,7 @@ R1     lss_part  clock tree, first try       0         0         0          n/a 
 R2     lss_part  routed, whole sign-off      0         0         +5.3       0         0     67,022     partition route
 R3     lss_part  register-file straps        0         0         +5.0       0         0     66,837     partition route
 R4     lss_part  repairs keep Vt             0         0         +5.6       0         0     67,151     partition route
+R5     lss_part  routed, whole sign-off      +13.4     0         +3.5       0         0     67,195     partition route
 =====  ========  ==========================  ========  ========  =========  ========  ====  =========  ========================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.

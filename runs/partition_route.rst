@@ -143,12 +143,40 @@ list. The figure record is written once a whole run passes. The project's
 own equivalence step, run on the routed netlist as well as on the placed
 one, proves both equal to the RTL with ``scan_en`` held at 0.
 
+R5, the committed flow
+======================
+
+The model fix above and two changes of the shared stage scripts were then
+made for the top: each memory's clock buffer is fed from the nearest leaf
+net (not from the net ahead of the leaf buffer), so the register files are
+clocked a buffer's delay after the registers around them, and placement
+takes optional routability and padding settings, which the partition does
+not use. The partition was routed again by ``make gds`` on commit
+``bca70df`` (R5) and had a whole sign-off run of its own
+(``build/signoff/lss_part.full``, 31 minutes at four threads):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 461 s
+   FAIL  electrical   11 of 13 items passed, 460 s
+           fail slew/func/SS: 1 pins over; worst hold15398/Y 0.3765 ns (at most 0.32)
+   PASS  ir           2 of 2 items passed, 1382 s
+   PASS  drc          3 of 3 items passed, 1554 s
+   PASS  gatesim      24 of 24 items passed, 1661 s
+   SIGNOFF FAIL lss_part (not signed off): 26 passed; failed: electrical; open: record
+   figures: synth_cells=57148 setup_slack_ns=0.013373 hold_slack_ns=0.003499 power_mw=51.014
+
+Setup is +13.4 ps and hold +3.5 ps, the IR drop 0.78%, clock skew 11.9 ps
+and the port registers' spread 6.1 ps. One hold buffer drives a slew of
+0.3765 ns against the limit of 0.32. The hold repair at global route runs
+after the slew repair there, so its buffers are not checked for slew before
+routing; the miss stands in the pending list, and the next run repairs slew
+again after the hold repair.
+
 Not done
 ========
 
 The ASAP7 kit has one set of extraction rules, so one SPEF serves the slow,
 typical and fast corners, and the views of all three read it. The register
 files have no layout and are empty cells in the GDS, so DRC and LVS take them
-as their LEF pins. The views were written but not yet read by the top,
-whose tree must allow for the partition's 205 ps of mean clock arrival at
-SS. The top has not been taken past placement with these scripts.
+as their LEF pins. The top reads the views of R5 (top route record).

@@ -1,0 +1,58 @@
+=========
+Top route
+=========
+
+``cody_lss`` was taken from its placement through the clock tree, global and
+detailed routing, fill and extraction to a GDS, with the partition's views
+from its routed layout. The stage scripts are those of the partition. T1
+and T2 were trials on copies of the build; T3 is the committed flow.
+
+T1, the first route
+===================
+
+T1 started from the placement of run C9 with the partition's 0.25 global
+route adjustment. The clock tree came out with a latency of 264 to 476 ps at
+SS, the partitions' clock pins about 200 ps ahead of the top's registers to
+allow for the partitions' own trees. The global route overflowed on 4,237
+edges after its repairs, and at an adjustment of 0.10 on 32, but detailed
+routing then stopped after eight rounds with 75,083 violations:
+
+.. code-block:: text
+
+   Lef58EolKeepOut 32680, Lef58SpacingEndOfLine 13383, Short 11402, Cut Spacing 11209
+   M4 23113, M5 14066, M6 13094, M2 8539
+   [WARNING DRT-9910] 75083 violations are left after 8 rounds; this layout does not close.
+
+Most stood in the crossbar column between x = 200 and 240 um, where the
+placement packed the lane select's AND-OR cells at the placement density.
+The same trial showed two faults of the clock stage. A line-cache macro was
+hung on the gated clock of a pixel station's cfg register, since the leaf
+nearest to it sat behind a clock gate; leaves behind a clock gate or an odd
+number of inverters are now left out. And with that rule the macros of the
+outer banks hung on a net near the root, 277 ps ahead of the crossbar's
+queue registers, which took the request path to the macros (queue register
+to macro address, E1 to E2) to -222 ps at global route; memories now hang,
+each through its own BUFx12f, on the nearest leaf net.
+
+T2, room for the router
+=======================
+
+A global route at the 0.25 adjustment of C9's placement overflowed on 1,869
+edges, most of them horizontal over the inner south bank macros, where only
+M6 runs east to west. T2 placed with routability-driven global placement,
+one site of padding beside every cell, and the layer rule of the long nets
+only from 100 um (5,234 nets in place of 6,852), and routed globally at a
+0.15 adjustment:
+
+==========  ====================  ===================  =================
+Run         Global route          Detailed route       Setup at GR (SS)
+==========  ====================  ===================  =================
+T1          32 edges (0.10)       75,083 violations    -127 ps
+T2          162 tracks (0.15)     42 violations        -222 ps
+==========  ====================  ===================  =================
+
+T2's detailed route converged (157,794, 81,436, 28,857, 536, 152 and 42
+violations over its rounds, 8.4 minutes at eight threads). Its worst paths
+at global route were the request paths to the outer banks' macros, with the
+macros clocked 277 ps early.
+
