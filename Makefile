@@ -62,7 +62,7 @@ cody_lss_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib build/lss_part/lss_part_s
 cody_lss_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef build/lss_part/lss_part.lef
 cody_lss_BLACKBOXES := lss_part
 cody_lss_MACRO_GDS := build/lss_part/8_final.gds
-cody_lss_EMPTY_CELLS := fakeram7_.*
+cody_lss_EMPTY_CELLS := fakeram7_.*|fakeregfile_.*
 cody_lss_SYNTH_RTL := $(cody_lss_RTL)
 cody_lss_CLOCKS := clk ctrl_clk
 cody_lss_PLACE := PLACE_DENSITY=0.65 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SCAN_CHAINS=8 SCAN_FIRST=32 \

@@ -96,18 +96,20 @@ First review
      - moderate
      - The flow times one SDC with ``scan_en`` free; only sign-off modes use
        case analysis.
-     - Sign-off in shift mode at both levels
+     - Sign-off in shift mode at both levels (whole runs R5 and T3)
    * - 11
      - The through-bus did not fit an 8 um gap row.
      - serious
      - Gap row of about 24 um with the bus on M4 and M6, widened toward 48 um
        if the top's first global route overflows there.
-     - Top global route with no overflow in the gap row
+     - Top global route (top route record, T1 to T3): the overflow stands
+       mostly over the bank macros west of the crossbar column; 66 of 1,339
+       congested gcell edges of T3 lie in the gap row
    * - 12
      - Partition area. The plan's partition size gave 66% utilization, not 62%.
      - moderate
      - Core area derived as cell area over 0.62 plus macros and halos.
-     - Floorplan check of utilization at each level
+     - Floorplan check of utilization at each level (run K1)
    * - 13
      - Choosing L nearest 65,000 cells could pick L = 1, which limits the SoC
        to four cameras.
@@ -120,7 +122,8 @@ First review
        the tap to edge 7.
      - minor
      - E2 is the SRAM's own input register, driven straight from the arbiter.
-     - Bank latency check (at most six cycles), placed timing of E1 to E2
+     - Bank latency check (run K1, six cycles at every bank), routed timing
+       of E1 to E2 (top route record, open)
 
 Second review
 =============

@@ -470,9 +470,9 @@ edge, so the bus runs in three equal hops of about 155 um. The channels between
 the partitions hold no rows and no cells, since a cell there could reach the
 ports beyond the partitions only along the die's edge. The bank logic columns
 have no region, because the buffers of the bank-to-lane wires need room beside
-the bank registers. Every top net whose pins span 60 um or more is routed on M4
-to M7, and placement estimates its wire on those layers. Each partition has one
-register stage (``lss_pix_station`` for ``cfg_`` and ``pix_``,
+the bank registers. Every top net whose pins span 100 um or more is routed on
+M4 to M7, and placement estimates its wire on those layers. Each partition has
+one register stage (``lss_pix_station`` for ``cfg_`` and ``pix_``,
 ``lss_tap_station`` for ``tap_``) beside its pins, so the top's long wires end
 on a register near the partition.
 
@@ -485,3 +485,11 @@ partitions' chains reach top ports 0 to 31 and the top's own chains 32 to 39.
 The synchronizers are left out of the chains, so that no chain ends on a
 synchronizer's first stage. Clock gates are ICG cells behind
 ``lss_clock_gate``, with the test enable on ``scan_en``.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``f2fa597``, the last change to ``rtl/``, with
+99.56% of lines and 99.21% of branches covered at the top and all of both at
+the partition. A later change to the RTL needs a reason from a report, a
+review or a failing test, and names it.

@@ -22,10 +22,18 @@ write_def $level_dir/8_final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $level_dir/8_final.v
 
 # The kit has one set of extraction rules, so one SPEF serves every corner.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $level_dir/8_final.spef
-foreach corner $corners {
-    read_spef -corner $corner $level_dir/8_final.spef
+# Extraction refuses a layout with shorts; the layout is still written for
+# sign-off, which reports the shorts, and no SPEF is left behind, so that
+# the checks that need one fail.
+file delete -force $level_dir/8_final.spef
+if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+    puts "8_final: no parasitics, extraction stopped: $message"
+    estimate_parasitics -global_routing
+} else {
+    write_spef $level_dir/8_final.spef
+    foreach corner $corners {
+        read_spef -corner $corner $level_dir/8_final.spef
+    }
 }
 set stage 8_final
 source flow/report.tcl
