@@ -296,5 +296,8 @@ doc/images/cody_lss_placed.png: build/cody_lss/4_place.odb scripts/layout_pictur
 doc/images/lss_part_routed.png: build/lss_part/8_final.odb scripts/layout_picture.py
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py build/lss_part/8_final.def $@ $(abspath $(TECH_LEF) $(CELL_LEFS) \
 	    $(lss_part_MACRO_LEFS))
-picture: doc/images/cody_lss_placed.png doc/images/lss_part_routed.png
+doc/images/cody_lss_routed.png: build/cody_lss/8_final.odb scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py build/cody_lss/8_final.def $@ $(abspath $(TECH_LEF) $(CELL_LEFS) \
+	    $(lss_part_MACRO_LEFS) $(cody_lss_MACRO_LEFS))
+picture: doc/images/cody_lss_placed.png doc/images/lss_part_routed.png doc/images/cody_lss_routed.png
 .PHONY: picture

@@ -56,3 +56,42 @@ violations over its rounds, 8.4 minutes at eight threads). Its worst paths
 at global route were the request paths to the outer banks' macros, with the
 macros clocked 277 ps early.
 
+T3, the committed flow
+======================
+
+T3 is T2's settings with the memories hung on the nearest leaf net, routed
+by ``make gds`` at four threads on commit ``bca70df`` (the final stage and
+the GDS merge as of ``a0bc2bb``). The clock tree has a latency of 269 to
+517 ps at SS, again with the partitions' pins ahead of the registers, and no
+register clock pin over 55 ps of slew. The global route at 0.15 left 2,659
+edges over the adjusted capacity, all with free tracks, and detailed
+routing ended after nine rounds with 2,938 violations (Lef58EolKeepOut
+1,153, Short 653, Lef58SpacingEndOfLine 455, Cut Spacing 371), nearly all
+between x = 80 and 160 um and y = 160 and 240 um, over the west end of the
+gap row and the macros of bank 1. Extraction refuses a layout with shorts
+(RCX-0577, 876 faults), so the final stage wrote the layout and GDS without
+a SPEF, and its slack is that of global-route estimates:
+
+==================  ==========  ==========  ===========  ===========
+Stage (T3)          Setup (SS)  TNS (ns)    Hold (SS)    Hold (FF)
+==================  ==========  ==========  ===========  ===========
+clock tree          -118.0      -9.4        +17.3        +3.1
+global route        -178.5      -45.6       -8.4         -17.3
+final, GR estimate  -169.1      -36.9       +11.4        -2.4
+==================  ==========  ==========  ===========  ===========
+
+The worst setup paths run from the crossbar's queue registers through the
+arbiter and the word select to the address pins of the outer banks' macros
+(E1 to E2), and from the refill's data register to the macros' write data.
+The routed netlist (151,448 cells without fill) is proved equal to the RTL,
+and the scan shift simulation passes on all 40 chains of it.
+
+Not done
+========
+
+The top does not route clean. The next runs, in order: a register for the
+refill's write data beside each bank (the fill path then crosses the die in
+a cycle of its own, with the bank's write one cycle later), the memories
+clocked with the queue registers rather than ahead of them, and more room
+where the router failed (the gap row's west end and bank 1). Flat timing
+over both levels waits for a top layout that extracts.
