@@ -134,7 +134,7 @@ build/$(1)/8_final.odb: build/$(1)/8_final.inputs
 # The memories without a layout stay empty cells in the GDS.
 build/$(1)/8_final.gds: build/$(1)/8_final.odb scripts/merge_gds.py $$($(1)_MACRO_GDS)
 	$$(KLAYOUT_PYTHON) scripts/merge_gds.py build/$(1)/8_final.def $$@ --tech $$(LAYER_MAP) \
-	    --lef $$(TECH_LEF) $$(CELL_LEFS) $$($(1)_MACRO_LEFS) --gds $$(CELL_GDS) $$($(1)_MACRO_GDS) \
+	    --lef $$(abspath $$(TECH_LEF) $$(CELL_LEFS) $$($(1)_MACRO_LEFS)) --gds $$(CELL_GDS) $$($(1)_MACRO_GDS) \
 	    --empty '$$($(1)_EMPTY_CELLS)' > build/$(1)/8_final_gds.log 2>&1
 endef
 $(eval $(call level_stages,lss_part))

@@ -271,11 +271,19 @@ module lss_part #(
   assign req_word = req_word_q;
   assign req_tag = req_tag_q;
 
-  // the phase rule keeps the lanes of a partition on different banks
+  // the phase rule keeps the lanes of a partition on different banks; the
+  // check waits for a first reset, and its flag feeds only the assertion
+  reg checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_q)
+      checking <= 1'b1;
+  end
+
   for (l = 0; l < LANES; l = l + 1) begin : g_bank_check
     for (k = l + 1; k < LANES; k = k + 1) begin : g_other
       always @(posedge clk) begin
-        if (rst_q) begin
+        if (rst_q && checking) begin
           assert (!(req_valid_q[l] && req_valid_q[k] && req_bank_q[3*l +: 3] == req_bank_q[3*k +: 3]));
         end
       end

@@ -87,9 +87,18 @@ module lss_pixel_buf (
     end
   end
 
-  // the top sends a pixel only with a credit
+  // the top sends a pixel only with a credit; the check waits for a first
+  // reset, since the slots hold any value at power-up, and its flag feeds
+  // only the assertion, so synthesis removes it
+  reg checking = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && in_valid && word == 5'd0) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checking && in_valid && word == 5'd0) begin
       assert (!loaded_q[load_slot]);
     end
   end
