@@ -258,8 +258,8 @@ OWN_CHECK_KEYS := scan-shift:scan_shift_simulation reset-check:four_state_reset_
 checks-ci:
 	status=0; for pair in $(OWN_CHECK_KEYS); do \
 	    scripts/own_check.sh $${pair#*:} $(MAKE) $${pair%%:*} || status=1; done; exit $$status
-checks-selftest: scan-shift-selftest reset-check-selftest bank-latency-selftest bus-latency-selftest \
-        flat-timing-selftest rules-selftest
+checks-selftest: scan-shift-selftest reset-check-selftest bank-latency-selftest bus-latency-selftest rules-selftest
+	scripts/own_check.sh flat_timing $(MAKE) flat-timing-selftest
 	scripts/test_own_check.sh
 
 # continuous integration: every check runs, and any failure fails the run
