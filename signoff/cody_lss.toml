@@ -109,3 +109,10 @@ reason = "asynchronous core reset, synchronized by two flops on clk"
 scheme = "synchroniser"
 from = ["ctrl_rst_n"]
 reason = "asynchronous register reset, synchronized by two flops on ctrl_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan_in feeds only the scan muxes at the heads of the partitions' chains, which scan_en = 0 holds on their data inputs in functional mode; the tester changes it only while shifting"
