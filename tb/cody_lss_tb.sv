@@ -5,10 +5,11 @@ module cody_lss_tb;
   localparam int WIDTH = 360;
   localparam int HEIGHT = 232;
   localparam int SLOTS = 3;
-  localparam int MAX_PIXELS = 1080;
+  localparam int MAX_PIXELS = 1440;
   localparam int PREV_ROWS = 16;
   localparam int PREV_WORDS = PREV_ROWS * WIDTH;
   localparam int REG_WORDS = 17;
+  localparam int MAX_SETS = 8;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;

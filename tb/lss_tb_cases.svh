@@ -7,10 +7,13 @@
   logic [31:0] outside_mem [SLOTS * MAX_PIXELS];
   logic [31:0] regs_mem [SLOTS * REG_WORDS];
   logic [31:0] info_mem [SLOTS * 3];
+  logic [31:0] groups_mem [SLOTS * 2 * MAX_SETS];
 
   string case_name [SLOTS] = '{default: ""};
   bit case_loaded [SLOTS] = '{default: 1'b0};
   int case_pixels [SLOTS] = '{default: 0};
+  int case_sets [SLOTS] = '{default: 1};
+  int case_set_pixels [SLOTS] = '{default: 0};
   logic [31:0] image_base [SLOTS] = '{default: '0};
   logic [31:0] image_stride [SLOTS] = '{default: '0};
 
@@ -77,8 +80,22 @@
       finish_run();
     end
 
+    // a case with weight sets holds a frame of each, over the same pixels
+    case_sets[slot] = 1;
+    if (file_present({folder, "groups.hex"})) begin
+      for (int i = 0; i < 2 * MAX_SETS; i++) groups_mem[slot * 2 * MAX_SETS + i] = UNREAD[31:0];
+      $readmemh({folder, "groups.hex"}, groups_mem, slot * 2 * MAX_SETS, slot * 2 * MAX_SETS + 2 * MAX_SETS - 1);
+      while (case_sets[slot] < MAX_SETS && groups_mem[slot * 2 * MAX_SETS + 2 * case_sets[slot]] !== UNREAD[31:0])
+        case_sets[slot]++;
+      if (case_sets[slot] < 2 || pixels % case_sets[slot] != 0) begin
+        fail($sformatf("%sgroups.hex gives %0d weight sets for %0d pixels", folder, case_sets[slot], pixels));
+        finish_run();
+      end
+    end
+
     case_name[slot] = name;
     case_pixels[slot] = pixels;
+    case_set_pixels[slot] = pixels / case_sets[slot];
     image_base[slot] = regs_mem[slot * REG_WORDS + 15] & 32'hFFFF_FF00;
     image_stride[slot] = regs_mem[slot * REG_WORDS + 16] & 32'hFFFF_FF00;
     if (image_stride[slot] < WIDTH * 32) begin

@@ -78,6 +78,12 @@
     reg_write(ADDR_PREV_STRIDE, image_stride[slot]);
   endtask
 
+  task automatic program_set(input int slot, input int set);
+    program_case(slot);
+    reg_write(ADDR_GROUP_LO, groups_mem[slot * 2 * MAX_SETS + 2 * set]);
+    reg_write(ADDR_GROUP_HI, groups_mem[slot * 2 * MAX_SETS + 2 * set + 1]);
+  endtask
+
   task automatic scramble_pending();
     for (int i = 0; i < 15; i++) reg_write(ADDR_POSE0 + 12'(4 * i), draw(RANDOM_TEST));
     reg_write(ADDR_PREV_BASE, draw(RANDOM_TEST));
@@ -89,6 +95,18 @@
     segment.slot = slot;
     segment.first = first;
     segment.count = count;
+    segment.origin = 0;
+    feat_plan.push_back(segment);
+    prob_plan.push_back(segment);
+  endtask
+
+  // a frame of one weight set, whose pixels follow those of the sets before it
+  task automatic stream_set(input int slot, input int set);
+    segment_t segment;
+    segment.slot = slot;
+    segment.first = set * case_set_pixels[slot];
+    segment.count = case_set_pixels[slot];
+    segment.origin = segment.first;
     feat_plan.push_back(segment);
     prob_plan.push_back(segment);
   endtask

@@ -1,8 +1,9 @@
-  // pixels of a case, in raster order from pixel first
+  // pixels of a case, in raster order from pixel first; the frame's pixel (0, 0) is pixel origin
   typedef struct {
     int slot;
     int first;
     int count;
+    int origin;
   } segment_t;
 
   // feature stream source
@@ -32,12 +33,12 @@
     int key;
 
     if (!feat_offered) begin
-      pixel = feat_plan.size() > 0 ? feat_plan[0].first + feat_index / 5 : -1;
+      pixel = feat_plan.size() > 0 ? feat_plan[0].first - feat_plan[0].origin + feat_index / 5 : -1;
       beat = feat_index % 5;
       if (feat_plan.size() > 0 && !feat_hold && !(beat == 0 && pixel == feat_hold_pixel) &&
           !chance(RANDOM_FEAT, feat_gap_percent)) begin
         key = pixel * 5 + beat;
-        feat_tdata = feat_mem[feat_plan[0].slot * MAX_PIXELS * 5 + key];
+        feat_tdata = feat_mem[feat_plan[0].slot * MAX_PIXELS * 5 + feat_plan[0].origin * 5 + key];
         feat_tlast = (beat == 4 && pixel % WIDTH == WIDTH - 1) ^ feat_tlast_flip.exists(key);
         feat_tuser = (beat == 0 && pixel == 0) || feat_tuser_extra.exists(key);
         feat_tvalid = 1'b1;
@@ -59,7 +60,7 @@
     if (rst_n === 1'b1 && core_reset_edges == 0 && $isunknown(feat_tready)) fail("feat: tready is unknown");
 
     if (feat_offered && feat_tready === 1'b1) begin
-      pixel = feat_plan[0].first + feat_index / 5;
+      pixel = feat_plan[0].first - feat_plan[0].origin + feat_index / 5;
       feat_offered = 1'b0;
       feat_beats_sent++;
       last_progress = cycle;
@@ -140,7 +141,7 @@
 
   function automatic void prob_advance();
     int pixel;
-    pixel = prob_plan[0].first + prob_index / 4;
+    pixel = prob_plan[0].first - prob_plan[0].origin + prob_index / 4;
     if (prob_index % 4 == 3) begin
       prob_pixels_done++;
       if (pixel == prob_mark_pixel) prob_mark_cycle = cycle;
@@ -164,9 +165,9 @@
       return;
     end
     slot = prob_plan[0].slot;
-    pixel = prob_plan[0].first + prob_index / 4;
+    pixel = prob_plan[0].first - prob_plan[0].origin + prob_index / 4;
     beat = prob_index % 4;
-    expected = prob_mem[slot * MAX_PIXELS * 4 + pixel * 4 + beat];
+    expected = prob_mem[slot * MAX_PIXELS * 4 + (prob_plan[0].origin + pixel) * 4 + beat];
 
     if (prob_tdata !== expected) begin
       byte_index = 0;

@@ -421,7 +421,7 @@
   // error beats in pairs, the refill held back by the last pixel of a row, a window above the image
   task automatic test_refill();
     longint unsigned start;
-    cycle_limit = 120000;
+    cycle_limit = 260000;
     load_case(0, "still");
     load_case(1, "above");
     noc_latency = 40;
@@ -465,6 +465,14 @@
     // OFF of -8: row 0 needs no image row and row 1 needs row 0
     run_frame(1, 2 * WIDTH);
     expect_frame_end(1, 2 * WIDTH, 2, 32'h1 << FRAME_TAKEN);
+
+    // every lane on a few banks, and each row's last pixels read the columns that the first bursts
+    // of the row replacing their window's top row write, so a refill that runs ahead of the last
+    // partition to finish a row changes its probabilities; the NoC answers at once to let it
+    load_case(2, "crowd");
+    noc_latency = 4;
+    run_frame(2, 4 * WIDTH);
+    expect_frame_end(2, 4 * WIDTH, 3, 32'h1 << FRAME_TAKEN);
   endtask
 
   // frames back to back from two images, writes during a frame, a late commit
@@ -514,6 +522,16 @@
     join
     wait_drained(40000);
     expect_frame_end(2, 60, 3, 32'h1 << FRAME_TAKEN);
+
+    // the same pixels under eight weight sets, which put every digit of every group weight in each pattern
+    load_case(0, "weights");
+    for (int set = 0; set < case_sets[0]; set++) begin
+      program_set(0, set);
+      commit();
+      stream_set(0, set);
+      wait_drained(40000);
+      expect_frame_end(0, (set + 1) * case_set_pixels[0], 4 + set, 32'h1 << FRAME_TAKEN);
+    end
   endtask
 
   // taps outside the window and the image
