@@ -31,6 +31,9 @@ U2     cody_lss  mutants, 27 of 30 caught    n/a       n/a       n/a        n/a 
 V1     cody_lss  coverage, 99.6% and 99.2%   n/a       n/a       n/a        n/a       n/a   n/a        coverage
 U3     cody_lss  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a       n/a   n/a        mutants
 U4     lss_part  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a       n/a   n/a        mutants
+U5     cody_lss  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a       n/a   n/a        mutants
+U6     lss_part  mutants, 29 of 30 caught    n/a       n/a       n/a        n/a       n/a   n/a        mutants
+V2     both      coverage, 99.56% and 100%   n/a       n/a       n/a        n/a       n/a   n/a        coverage
 =====  ========  ==========================  ========  ========  =========  ========  ====  =========  ========================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.

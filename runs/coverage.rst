@@ -23,6 +23,12 @@ The top ran again on commit ``f9ad233``, after the reset changes of the
 four-state check (``build/signoff/lead_cov2``): 99.56% of lines and 99.21%
 of branches.
 
+With the weight sets and the crowd frame (commit ``39608fa``, run V2) the
+top covers 1579 of 1586 lines (99.56%) and 883 of 890 branches (99.21%) in
+``build/signoff/t2_cov``, and the partition's own run
+(``build/signoff/t2_part_cov``) still covers 926 of 926 lines and 592 of 592
+branches. What it does not cover is the list below.
+
 With the eleven runs before the refill run the top had 1561 lines (99.3%)
 and 870 branches (98.8%), in run ``build/signoff/tests_cov0``. The refill
 run's frame of the case ``above`` added the four places that need a
@@ -83,7 +89,7 @@ eight image rows (``query_top`` of
 
 A frame is 83,520 pixels, about 5.3 million cycles at 64 cycles a pixel,
 which the simulator runs in some minutes. The testbench streams at most
-three rows a frame, so that every run together stays within the 40 seconds
+four rows a frame, so that every run together stays within the 40 seconds
 that the check allows, and the places at the end of a frame or deep in it
 are not reached. The saturation and the wait for COMMIT_WAITING can't be
 reached by any input.

@@ -129,3 +129,123 @@ partition's five survivors have no test yet:
 The refill run's rows-done check reaches only partition 3's flag, since
 partition 3 finishes every row last in stream order; a mutant in the flags
 of partitions 0 to 2 would likely survive.
+
+Fourth run at both levels (U5, U6)
+==================================
+
+The partition's survivors of U4 were each traced to what they change at the
+top's ports, and the testbench gained stimulus for the two that change
+something there. Both runs used commit ``39608fa`` at three threads: the top
+in 14 minutes (``build/signoff/t2_mut``) and the partition in 6.5 minutes
+(``build/signoff/t2_part_mut``).
+
+=====================  ========  ========  ========  ========  ======
+Draw                   U3 top    U5 top    U4 part.  U6 part.  Bar
+=====================  ========  ========  ========  ========  ======
+all modules            28 of 30  28 of 30  28 of 30  29 of 30  26
+control logic          19 of 20  19 of 20  17 of 20  18 of 20  14
+=====================  ========  ========  ========  ========  ======
+
+The top's draw holds none of the new catches, so U5 repeats U3.
+
+Weight sets
+-----------
+
+The blend forms e_t from radix-4 digits of each group weight. Survivor 18
+zeroes digit 1 of group 1 when its three bits read 011 (a digit of +2), and
+no case had such a weight: the seven cases' weights showed 120 of the 224
+digit patterns (eight groups, four patterns of digit 0 and eight of digits 1
+to 3). The new case ``weights`` holds eight frames of the same 16 pixels that
+differ in GROUP_LO and GROUP_HI alone, and over the eight frames every digit
+of every group takes each of its patterns. Its pose gives each bin its own
+taps, since with the same taps for every bin a wrong digit moves all scores
+of a pixel alike and the softmax cancels it. The reference model shows every
+wrong digit value, in any group and for either lane, changing some
+probability of partition 0's four pixels in those frames (1,792 of 1,792
+cases). The frames run ends with the eight frames::
+
+   prob: weights pixel (0, 0) beat 0: bin 7 is 0x09, expected 0x08
+
+Crowded banks
+-------------
+
+With ``pick_hit`` of slot 7 stuck at 0, a score of slot 7 is handed over
+twice and the second take frees the slot again, even under a sample that has
+just taken it. The earlier runs used slot 7 of that lane rarely. The new case
+``crowd`` puts every pixel of row y on columns 2y to 2y + 6 of rows y and
+y + 1, so the eight lanes meet on a few banks and hold all their sample
+slots. The refill run ends with four rows of it::
+
+   prob: crowd pixel (0, 0) beat 0: bin 1 is 0x05, expected 0x04
+
+The same frame answers the open point of U4 about the rows-done flags. A
+partition's flag can only show at the ports through what a refill that runs
+ahead of that partition overwrites, and only while that partition finishes
+the row last. No port tells which partition finishes last: pixels reach the
+partitions in stream order and every stage behind them keeps that order, so
+a held pixel holds all later ones and the feature-stream check can only ever
+name partition 3. In the crowd frame the last pixels of row y read the
+columns that the first bursts of row y + 10 write into row y's slot, and the
+NoC answers after four cycles, so an early refill changes their
+probabilities. Bank arbitration decides which partition finishes a row last:
+
+======  ==================  ==========================
+Row     Last to finish      Ahead of the next (cycles)
+======  ==================  ==========================
+0       partition 1         110
+1       partition 3         62
+2       partition 2         43
+3       partition 2         90
+======  ==================  ==========================
+
+This order was read with a monitor on the partitions' flags outside the
+testbench, and the flags were checked with copies of the RTL in which the
+refill sees one partition's flag inverted, a change that the sign-off draw
+did not hold. Partitions 1 and 2 fail the crowd frame, partition 3 fails the
+existing hold of pixel (359, 0), and partition 0 passes, since it finishes
+every crowded row first. Of the other poses tried, the three in which
+partition 0 finished a row last (by 95 to 166 cycles) never left partition 1
+last, and a NoC latency of two cycles made partition 0 last by 15 cycles
+only, too little for the overwrite to land before its last reads. Any change
+to the arbitration can move this order. A flag stuck at 0 fails the existing
+check that row 10 is requested once row 0 is finished (checked the same way
+for partitions 0 and 1).
+
+The weight sets and the crowd frame add 6.9 s of simulation: the twelve
+runs now take 19.3 s in the bench check at the top
+(``build/signoff/t2_bench``, 12.4 s before in ``build/signoff/t2_bench0``)
+and 17.5 s at the partition (``build/signoff/t2_part_bench``), against the
+limit of 40 s.
+
+Survivors left
+--------------
+
+==========================================  ===================================  =========  =======
+Place                                       Change                               Level      Draw
+==========================================  ===================================  =========  =======
+``lss_part``, ``issue_last``                bit 3 of 13 inverted in              partition  all
+                                            ``ob_word == 4'd13``
+``lss_part``, ``ob_word``                   ``ob_word == 4'd13`` inverted        partition  control
+``lss_part``, ``free_slot``                 inverted                             partition  control
+``lss_bank_arbiter`` of bank 0, ``won`` of  ``winner[30]`` stuck at 1            top        all
+lane 6
+``lss_blend`` of partition 3 lane 0,        bit 5 of the select's index          top        all
+``slot_count[3*acc_slot +: 3]``             inverted
+``lss_xbar``, ``granted`` of lane 4 at      stuck at 0 for banks 0 to 3          top        control
+position 2
+==========================================  ===================================  =========  =======
+
+The two ``ob_word`` survivors move ``out_last`` to word 5 or hold it low.
+The top leaves every partition's ``out_last`` unconnected and counts the 14
+words of a pixel itself, so no port of the top changes. Only a testbench of
+the partition alone could see them.
+
+With ``free_slot`` inverted the slot that the completion check looks at
+alternates every cycle while no pixel completes, and holds still for the
+cycle in which one does. A pixel is then freed at most one cycle late, and
+out of order only if its scores finished after those of the next pixel in
+the partition. The lanes take pixels in order and need 224 cycles to issue
+the next pixel's 56 samples each, so that never happens. The runs differ
+from the unmutated ones in timing alone.
+
+The top's three survivors are those of U3, with the reasons given there.
