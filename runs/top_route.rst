@@ -95,3 +95,36 @@ a cycle of its own, with the bank's write one cycle later), the memories
 clocked with the queue registers rather than ahead of them, and more room
 where the router failed (the gap row's west end and bank 1). Flat timing
 over both levels waits for a top layout that extracts.
+
+Whole sign-off run of T3
+========================
+
+``signoff run signoff/cody_lss.toml`` on T3 (``build/signoff/cody_lss.full``,
+four threads). Checks that needed the routed layout, as they stood when the
+run ended:
+
+.. code-block:: text
+
+   PASS  placement    4 of 5 items passed    (only the stale pending row failed)
+   PASS  grid         7 of 8 items passed    (only the stale pending row failed)
+   OPEN  lvs          1 of 3 items passed
+           fail gds/cells: 6 cells differ between the GDS and the database: u_part1 (lss_part) is not at its place in the GDS
+   OPEN  gatesim      0 of 24 items passed
+           fail synth/test=workload: fails from seed2, ones: %Error: lss_pixel_buf.v:93: Assertion failed
+   OPEN  parasitics   0 of 3 items passed
+           fail SS: 1 of 147717 loaded nets have no or partial parasitics (unrouted or open?): net60187
+   OPEN  slack        32 of 36 items passed
+           fail setup/func/SS: -0.15958 ns, u_refill.fill_data[43]$_DFF_P_/QN to u_bank0.u_low.u_macro/wd_in[43]; 746 of 40193 endpoints miss
+           fail output_setup/func/SS: -0.066893 ns, u_station_b.data[209]$_DFF_P_/QN to npu_e_data[209]
+           fail hold/func/FF: -0.002058 ns, u_tap_station3.g_lane[1].data[193]$_DFF_P_/QN to u_collect.prob_tdata[93]$_DFFE_PP_/SI
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 3.7886 % (at most 2), 26.5 mV at hold152208 (117.099, 208.71)
+           fail drop/VSS: 2.7356 % (at most 2), 19.1 mV at hold152208 (117.099, 208.98)
+   PASS  clocks, sdc, constrained, exceptions, electrical, corners, power, macros, equiv, rtl, bench, coverage, mutants
+
+The lines marked only by a stale pending row passed their own items, and
+their rows have left the pending list. The gate-level and LVS misses were
+mended after the run (the assertions wait for a first reset; the GDS merge
+reads the partition's LEF by its whole path) and were not run again. The
+drop is worst in bank 1's logic column, where the hold buffers and the
+macros' clock buffers stand between the macros, away from the M7 straps.
