@@ -126,5 +126,5 @@ The lines marked only by a stale pending row passed their own items, and
 their rows have left the pending list. The gate-level and LVS misses were
 mended after the run (the assertions wait for a first reset; the GDS merge
 reads the partition's LEF by its whole path) and were not run again. The
-drop is worst in bank 1's logic column, where the hold buffers and the
-macros' clock buffers stand between the macros, away from the M7 straps.
+drop is worst at a hold buffer in bank 1's logic column, between the bank's
+two macros; its cause was not analysed further.
