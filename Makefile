@@ -199,7 +199,9 @@ scan-shift-lss_part: build/lss_part/$(NETLIST_STAGE).v build/lss_part/4_place.lo
 scan-shift-cody_lss: build/cody_lss/$(NETLIST_STAGE).v build/cody_lss/4_place.log \
         build/lss_part/$(NETLIST_STAGE).v build/lss_part/4_place.log
 	$(PYTHON) scripts/check_scan_shift.py cody_lss $^
-scan-shift-selftest: build/lss_part/$(NETLIST_STAGE).v build/lss_part/4_place.log
+# the self-test breaks a direct link of a chain, which the placed netlist has
+# before hold repair puts buffers into the chains
+scan-shift-selftest: build/lss_part/4_place.v build/lss_part/4_place.log
 	scripts/test_check_scan_shift.sh $^
 
 reset-check:

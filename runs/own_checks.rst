@@ -168,3 +168,25 @@ simulated. The reset, bank and through-bus checks ran on the RTL, not on a
 netlist. The bank check has no contention case, which the testbench's rate
 figure covers. The IR-drop split and flat timing over both levels need routed
 layouts with parasitics and were not run.
+
+Routed levels (K2)
+==================
+
+``make checks-ci checks-selftest`` ran on the routed netlists of R5 and T3
+(commit ``07a975a``, in a fresh clone's CI build). The scan shift simulation
+passes on all 8 chains of the partition and all 40 of the top with the
+partition's routed netlist linked in. Bank access, through-bus and the
+four-state reset check pass as in K1. Flat timing cannot run, since the
+top's layout of T3 does not extract and has no SPEF:
+
+.. code-block:: text
+
+   PASS  scan_shift_simulation cody_lss: 40 of 40 chains show the pattern after exactly their length (1245 to 2088 flops), build/cody_lss/8_final.v
+   FAIL  flat_timing/slow/inputs: build/cody_lss/8_final.spef is missing
+   OPEN  flat_timing: failed (status 2) and listed in signoff/pending
+
+The scan self-test breaks a direct link of a chain in the placed netlist,
+since hold repair puts buffers into the routed chains. The flat timing
+self-test sees its check fail on a missing partition SPEF; its case of a
+200 ps clock cannot run without the top's SPEF and counts as open with the
+check.
