@@ -8,3 +8,12 @@ proc build_clock_tree {slew skew} {
 proc check_routing {report} {
     detailed_route -check_only -output_drc $report
 }
+
+# Crosstalk cures: the repairs buffer nets into or over hardened blocks for
+# sharper edges, which no limit asks for. A level that sets NOISE_CURES
+# turns them on or off; the setting is kept in the database.
+proc noise_repair {} {
+    if {[info exists ::env(NOISE_CURES)]} {
+        set_signoff_parts -noise_cures $::env(NOISE_CURES)
+    }
+}
