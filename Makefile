@@ -43,6 +43,10 @@ LAYOUT_DONT_USE := $(DONT_USE) BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_INCLUDES := $(wildcard rtl/*.vh)
 
+# a clock with fewer registers is brought to the main clock's mean arrival
+# by buffers at its root, one at a time
+CLOCK_BALANCE := CLOCK_BALANCE_BUFFER=BUFx4_ASAP7_75t_L CLOCK_BALANCE_STEP=20 CLOCK_BALANCE_MOST=24
+
 # partition
 lss_part_RTL := $(call design_files,designs/lss_part.json)
 lss_part_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
@@ -54,7 +58,8 @@ lss_part_SYNTH_RTL := $(lss_part_RTL)
 lss_part_CLOCKS := clk
 lss_part_PLACE := PLACE_DENSITY=0.70 SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SCAN_CHAINS=8 SCAN_FIRST=0
 lss_part_ROUTE := CLOCK_WIRE_LAYER=M5 CLOCK_SLEW=50 CLOCK_SKEW=25 MEMORY_MASTERS=fakeregfile_.* \
-    MEMORY_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L HOLD_MARGIN=5 ROUTE_ADJUSTMENT=0.25
+    MEMORY_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L HOLD_MARGIN=5 ROUTE_ADJUSTMENT=0.25 SLEW_MARGIN=15 \
+    $(CLOCK_BALANCE)
 
 # top, with the partition as a macro of its routed views
 cody_lss_RTL := $(call design_files,design.json)
@@ -66,9 +71,10 @@ cody_lss_EMPTY_CELLS := fakeram7_.*|fakeregfile_.*
 cody_lss_SYNTH_RTL := $(cody_lss_RTL)
 cody_lss_CLOCKS := clk ctrl_clk
 cody_lss_PLACE := PLACE_DENSITY=0.65 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SCAN_CHAINS=8 SCAN_FIRST=32 \
-    $(LONG_NETS) LONG_NET_UM=100 LONG_NET_LAYERS=M4-M7 PLACE_ROUTABILITY=1 PLACE_PADDING=1
+    $(LONG_NETS) LONG_NET_UM=100 LONG_NET_LAYERS=M4-M7 PLACE_ROUTABILITY=1 PLACE_PADDING=1 NOISE_CURES=0
 cody_lss_ROUTE := CLOCK_WIRE_LAYER=M5 CLOCK_SLEW=50 CLOCK_SKEW=25 MEMORY_MASTERS=fakeram7_.* \
-    MEMORY_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L HOLD_MARGIN=5 ROUTE_ADJUSTMENT=0.15
+    MEMORY_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L HOLD_MARGIN=5 ROUTE_ADJUSTMENT=0.15 SLEW_MARGIN=10 \
+    $(CLOCK_BALANCE)
 
 level_env = LEVEL=$(1) LEVEL_DIR=build/$(1) DESIGN_TOP=$(1) FLOW_SDC=constraints/$(1).flow.sdc \
     MACRO_LIBS="$($(1)_MACRO_LIBS)" MACRO_LEFS="$($(1)_MACRO_LEFS)"
@@ -97,7 +103,7 @@ build/$(1)/3_pdn.inputs: build/$(1)/2_floorplan.odb flow/setup.tcl flow/$(1)/pdn
 build/$(1)/3_pdn.odb: build/$(1)/3_pdn.inputs
 	$$(call level_env,$(1)) $$(LAYOUT) flow/$(1)/pdn.tcl > build/$(1)/3_pdn.log 2>&1
 
-build/$(1)/4_place.inputs: build/$(1)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(wildcard tools/hooks/*.tcl) \
+build/$(1)/4_place.inputs: build/$(1)/3_pdn.odb flow/setup.tcl $$(LAYOUT_HOOKS) flow/place.tcl flow/scan_stitch.tcl $(wildcard tools/hooks/*.tcl) \
         constraints/$(1).sdc FORCE
 	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE))
 build/$(1)/4_place.odb: build/$(1)/4_place.inputs

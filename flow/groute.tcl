@@ -2,6 +2,7 @@ source flow/corners.tcl
 read_db $level_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+noise_repair
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -24,6 +25,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_vt_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# the hold buffers drive wires too; their slew is repaired with a margin for
+# what routing adds over the global route's estimate
+repair_design -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

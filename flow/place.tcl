@@ -1,6 +1,8 @@
 source flow/setup.tcl
 read_db $level_dir/3_pdn.odb
 read_sdc $::env(FLOW_SDC)
+source $::env(LAYOUT_HOOKS)
+noise_repair
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
