@@ -100,6 +100,34 @@ load_ff = 10
 name = ["clk", "ctrl_clk", "rst_n", "ctrl_rst_n"]
 driver = "BUFx4_ASAP7_75t_L"
 
+# constant outputs and unread inputs that the interface fixes (interface,
+# line fetch and register port)
+
+[[allow]]
+what = "constant_output"
+names = ["noc_araddr[0]", "noc_araddr[1]", "noc_araddr[2]", "noc_araddr[3]", "noc_araddr[4]", "noc_araddr[5]", "noc_araddr[6]", "noc_araddr[7]"]
+reason = "a line fetch reads 256 bytes from a 256-byte aligned address, so the low eight address bits are always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["noc_arlen", "noc_arsize", "noc_arburst"]
+reason = "every line fetch is one incrementing burst of eight 32-byte beats: arlen 7, arsize 5, arburst 1 (INCR)"
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "the register port answers OKAY or SLVERR only, so the low bit of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
+reason = "the registers are 32-bit words at word addresses; the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["noc_rlast"]
+reason = "the refill counts the eight beats of each burst itself and does not use rlast"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
