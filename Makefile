@@ -58,8 +58,8 @@ lss_part_SYNTH_RTL := $(lss_part_RTL)
 lss_part_CLOCKS := clk
 lss_part_PLACE := PLACE_DENSITY=0.70 SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SCAN_CHAINS=8 SCAN_FIRST=0
 lss_part_ROUTE := CLOCK_WIRE_LAYER=M5 CLOCK_SLEW=50 CLOCK_SKEW=25 MEMORY_MASTERS=fakeregfile_.* \
-    MEMORY_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L HOLD_MARGIN=5 ROUTE_ADJUSTMENT=0.25 SLEW_MARGIN=15 \
-    $(CLOCK_BALANCE)
+    MEMORY_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L HOLD_MARGIN=5 ROUTE_ADJUSTMENT=0.25 SLEW_MARGIN=15 HOLD_AT_GROUTE=1 \
+    $(CLOCK_BALANCE) ROUTED_DB=7_route.odb
 
 # top, with the partition as a macro of its routed views
 cody_lss_RTL := $(call design_files,design.json)
@@ -73,8 +73,11 @@ cody_lss_CLOCKS := clk ctrl_clk
 cody_lss_PLACE := PLACE_DENSITY=0.65 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SCAN_CHAINS=8 SCAN_FIRST=32 \
     $(LONG_NETS) LONG_NET_UM=100 LONG_NET_LAYERS=M4-M7 PLACE_ROUTABILITY=1 PLACE_PADDING=1 NOISE_CURES=0
 cody_lss_ROUTE := CLOCK_WIRE_LAYER=M5 CLOCK_SLEW=50 CLOCK_SKEW=25 MEMORY_MASTERS=fakeram7_.* \
-    MEMORY_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L HOLD_MARGIN=5 ROUTE_ADJUSTMENT=0.15 SLEW_MARGIN=10 \
-    $(CLOCK_BALANCE)
+    MEMORY_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L HOLD_MARGIN=5 ROUTE_ADJUSTMENT=0.15 SLEW_MARGIN=10 HOLD_AT_GROUTE=1 \
+    $(CLOCK_BALANCE) ROUTED_DB=7_eco.odb
+
+# the layout that the final stage starts from: the route, or its repair
+routed_db = $(patsubst ROUTED_DB=%,%,$(filter ROUTED_DB=%,$($(1)_ROUTE)))
 
 level_env = LEVEL=$(1) LEVEL_DIR=build/$(1) DESIGN_TOP=$(1) FLOW_SDC=constraints/$(1).flow.sdc \
     MACRO_LIBS="$($(1)_MACRO_LIBS)" MACRO_LEFS="$($(1)_MACRO_LEFS)"
@@ -109,14 +112,14 @@ build/$(1)/4_place.inputs: build/$(1)/3_pdn.odb flow/setup.tcl $$(LAYOUT_HOOKS) 
 build/$(1)/4_place.odb: build/$(1)/4_place.inputs
 	$$(call level_env,$(1)) $$($(1)_PLACE) DONT_USE="$$(LAYOUT_DONT_USE)" $$(LAYOUT) flow/place.tcl > build/$(1)/4_place.log 2>&1
 
-build/$(1)/5_cts.inputs: build/$(1)/4_place.odb flow/corners.tcl $$(LAYOUT_HOOKS) flow/cts.tcl flow/report.tcl \
+build/$(1)/5_cts.inputs: build/$(1)/4_place.odb flow/corners.tcl $$(LAYOUT_HOOKS) flow/cts.tcl flow/balance.tcl flow/report.tcl \
         constraints/$(1).sdc $$($(1)_MACRO_LIBS) $$(call fast_macro_libs,$(1)) FORCE
 	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE) $$($(1)_ROUTE))
 build/$(1)/5_cts.odb: build/$(1)/5_cts.inputs
 	$$(call level_env,$(1)) $$(call corner_env,$(1)) $$($(1)_PLACE) $$($(1)_ROUTE) DONT_USE="$$(LAYOUT_DONT_USE)" \
 	    $$(LAYOUT) flow/cts.tcl > build/$(1)/5_cts.log 2>&1
 
-build/$(1)/6_groute.inputs: build/$(1)/5_cts.odb flow/corners.tcl $$(LAYOUT_HOOKS) flow/groute.tcl flow/report.tcl \
+build/$(1)/6_groute.inputs: build/$(1)/5_cts.odb flow/corners.tcl $$(LAYOUT_HOOKS) flow/groute.tcl flow/balance.tcl flow/report.tcl \
         constraints/$(1).sdc FORCE
 	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE) $$($(1)_ROUTE))
 build/$(1)/6_groute.odb: build/$(1)/6_groute.inputs
@@ -130,7 +133,15 @@ build/$(1)/7_route.odb: build/$(1)/7_route.inputs
 	$$(call level_env,$(1)) $$(call corner_env,$(1)) $$($(1)_PLACE) $$($(1)_ROUTE) DONT_USE="$$(LAYOUT_DONT_USE)" \
 	    $$(LAYOUT) flow/route.tcl > build/$(1)/7_route.log 2>&1
 
-build/$(1)/8_final.inputs: build/$(1)/7_route.odb flow/corners.tcl $$(LAYOUT_HOOKS) flow/final.tcl flow/report.tcl \
+# the repair on extracted wires, for a level whose ROUTED_DB is 7_eco.odb
+build/$(1)/7_eco.inputs: build/$(1)/7_route.odb flow/corners.tcl $$(LAYOUT_HOOKS) flow/eco.tcl flow/report.tcl \
+        constraints/$(1).sdc FORCE
+	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE) $$($(1)_ROUTE))
+build/$(1)/7_eco.odb: build/$(1)/7_eco.inputs
+	$$(call level_env,$(1)) $$(call corner_env,$(1)) $$($(1)_PLACE) $$($(1)_ROUTE) DONT_USE="$$(LAYOUT_DONT_USE)" \
+	    $$(LAYOUT) flow/eco.tcl > build/$(1)/7_eco.log 2>&1
+
+build/$(1)/8_final.inputs: build/$(1)/$$(call routed_db,$(1)) flow/corners.tcl $$(LAYOUT_HOOKS) flow/final.tcl flow/report.tcl \
         constraints/$(1).sdc FORCE
 	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE) $$($(1)_ROUTE) "$$(FILL_CELLS)")
 build/$(1)/8_final.odb: build/$(1)/8_final.inputs

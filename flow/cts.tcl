@@ -117,58 +117,8 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Each clock's tree is balanced on its own. A clock with fewer registers
-# gets a chain of buffers at its root until its registers' mean arrival
-# (hardened blocks left out) meets that of the clock with the most, since
-# data run between the clocks both ways.
-proc register_arrivals {clock} {
-    set block [ord::get_db_block]
-    set arrivals {}
-    foreach pin [all_registers -clock_pins -clock $clock] {
-        if {![[[[$block findITerm [get_full_name $pin]] getInst] getMaster] isBlock]} {
-            lappend arrivals [get_property $pin arrival_max_rise]
-        }
-    }
-    return $arrivals
-}
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-set main_clock {}
-set most 0
-foreach clock [all_clocks] {
-    set count [llength [register_arrivals $clock]]
-    if {$count > $most} {
-        set most $count
-        set main_clock $clock
-    }
-}
-set target [mean [register_arrivals $main_clock]]
-foreach clock [all_clocks] {
-    if {$clock eq $main_clock} {
-        continue
-    }
-    set name [get_name $clock]
-    set port [lindex [get_ports -quiet $name] 0]
-    if {$port eq ""} {
-        continue
-    }
-    set root [$block findNet $name]
-    set driven [lindex [$root getITerms] 0]
-    set place [lrange [$driven getAvgXY] 1 2]
-    for {set stage_count 0} {$stage_count < $::env(CLOCK_BALANCE_MOST)} {incr stage_count} {
-        set arrival [mean [register_arrivals $clock]]
-        if {$arrival >= $target - $::env(CLOCK_BALANCE_STEP) / 2.0} {
-            break
-        }
-        insert_buffer -net $name -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
-            -location [lmap value $place {expr {double($value) / $microns}}] \
-            -buffer_name clkbuf_balance_$name -net_name clknet_balance_$name
-        estimate_parasitics -placement
-    }
-    puts [format "%s: %d buffers at the root, registers at %.1f ps, %s's at %.1f ps" $name $stage_count \
-        [mean [register_arrivals $clock]] [get_name $main_clock] $target]
-}
+source flow/balance.tcl
+balance_clocks placement
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,5 +1,6 @@
 source flow/corners.tcl
-read_db $level_dir/7_route.odb
+# the routed layout, after the repair on extracted wires where the level has one
+read_db $level_dir/$::env(ROUTED_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -24,7 +24,16 @@ check_antennas -report_file $reports/6_groute_antennas.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_vt_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# The global routes' estimate puts the top's clock arrivals over 100 ps
+# later and 130 ps apart, where extraction of the routed tree finds them
+# within 40 ps of the placement's estimate, so hold repair here pads paths
+# that do not need it (14,506 buffers in T4). A level that sets
+# HOLD_AT_GROUTE=0 keeps the clock stage's hold repair alone and mends hold
+# on the extracted layout; the top's trials T5 and T6 did so, but their
+# detailed routes did not converge, so both levels repair hold here.
+if {$::env(HOLD_AT_GROUTE)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 # the hold buffers drive wires too; their slew is repaired with a margin for
 # what routing adds over the global route's estimate
 repair_design -slew_margin $::env(SLEW_MARGIN)
