@@ -43,9 +43,19 @@ R2     lss_part  routed, whole sign-off      0         0         +5.3       0   
 R3     lss_part  register-file straps        0         0         +5.0       0         0       66,837     partition route
 R4     lss_part  repairs keep Vt             0         0         +5.6       0         0       67,151     partition route
 R5     lss_part  routed, whole sign-off      +13.4     0         +3.5       0         0       67,195     partition route
+R6     lss_part  signed off (SIGNOFF PASS)   +13.8     0         +3.1       0         0       65,590     partition route
 T1     cody_lss  route, first trial          -127      -23.9     -9.5       32        75,083  n/a        top route
 T2     cody_lss  route, room for router      -222      -25.5     -11.1      162       42      n/a        top route
 T3     cody_lss  routed, committed flow      -169      -36.9     -2.4       3,507     2,938   151,448    top route
+T4     cody_lss  memory leaves, clock balance -77.0     -4.315    -7.4       102       42      n/a        top route
+T5     cody_lss  no hold repair at GR        -48.0     -0.55     -14.3      78        9,467   n/a        top route
+T6     cody_lss  T5 and new M8/M9 straps     n/a       n/a       n/a        121       16,343  n/a        top route
+T7     cody_lss  new straps, density 0.65    n/a       n/a       n/a        157       12,200  n/a        top route
+T8     cody_lss  density 0.60, ECO stage     -3.1      -0.012    +5.1       43        4       110,050    top route
 =====  ========  ==========================  ========  ========  =========  ========  ======  =========  ========================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.
+T4's slack is the sign-off command's (a run of its slack check alone); T5's
+is the layout tool's extraction of its route with violations, and T8's the
+layout tool's extraction after the ECO stage, until its whole sign-off run
+gives its own (top route record).

@@ -173,10 +173,39 @@ after the slew repair there, so its buffers are not checked for slew before
 routing; the miss stands in the pending list, and the next run repairs slew
 again after the hold repair.
 
+R6, signed off
+==============
+
+R6 repairs slew again after the hold repair at global route, with a margin
+of 15% of the limit (``repair_design -slew_margin``); that call buffered one
+net. The partition was routed by ``make`` on the flow of commit ``e0bd22e``
+(0 router violations) and had two whole sign-off runs of its own at four
+threads (``build/signoff/lss_part.full``). The first failed only on the two
+pending rows that no longer matched a miss (electrical and record); with
+those rows taken off, the second, with ``--record``, passed and wrote
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 536 s
+   PASS  electrical   13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 1591 s
+   SIGNOFF PASS lss_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: synth_cells=57148 placed_cells=65590 setup_slack_ns=0.013819 hold_slack_ns=0.003097
+            ir_drop_pct=0.785 clock_skew_ns=0.0118 power_mw=51.015 router_violations=0
+
+Setup is +13.8 ps at SS, hold +3.1 ps (FF, shift mode), the static drop
+0.78% of the partition's 1.0%, the clock skew 11.8 ps. The partition built
+again with the scripts of commit ``f6df5c6`` (the top's clock balance moved
+into a procedure, the hold repair at global route behind a setting, the
+final stage reading the routed layout by name) gave the same DEF, netlist,
+LEF and timing views, byte for byte apart from the tool's stamp lines.
+
 Not done
 ========
 
 The ASAP7 kit has one set of extraction rules, so one SPEF serves the slow,
 typical and fast corners, and the views of all three read it. The register
 files have no layout and are empty cells in the GDS, so DRC and LVS take them
-as their LEF pins. The top reads the views of R5 (top route record).
+as their LEF pins. The top reads the views of R6 (top route record).

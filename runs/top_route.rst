@@ -86,6 +86,81 @@ arbiter and the word select to the address pins of the outer banks' macros
 The routed netlist (151,448 cells without fill) is proved equal to the RTL,
 and the scan shift simulation passes on all 40 chains of it.
 
+T4 to T8, the clock stage and the top's grid
+============================================
+
+T3's worst setup paths ended at the bank macros, whose clock arrived
+270 ps ahead of the refill's and the queues' registers: the clock stage
+had hung each memory on the nearest leaf net, and the nearest leaf was
+often one that fed a partition's clock pin, which the tree runs early on
+purpose for the partition's own tree. A hardened block's clock pin is now
+no leaf for a memory; the memories arrive 40 to 60 ps after the registers
+around them. Three more causes were read from the reports of T3 and the
+trials:
+
+- ``ctrl_clk``'s tree (1,120 registers) ended about 200 ps before
+  ``clk``'s (15,582); paths between the two clocks, the register block's
+  outputs among them, took some 3,000 hold buffers. Buffers at its root
+  now bring its mean register arrival to ``clk``'s (flow/balance.tcl).
+- The repairs buffered 19,386 nets into or over the partitions and memories
+  for sharper edges against crosstalk, which no limit asks for; the top
+  turns these cures off (``NOISE_CURES=0``, a hook in tools/).
+- The M8 and M9 straps, 1.6 um wide, stood 0.4 um apart where the kit
+  asks 1.0 um beside wide metal (the 42 router violations of T4), and the
+  static drop of T4 was nearly even over the die (15 to 23 mV at the top's
+  cells): the thin top metal carried the bumps' current. The straps now
+  keep 1.0 um and run at a 5.4 um pitch.
+
+The global route's estimate put the clock arrivals much later and wider
+apart than extraction of the routed tree finds them (``clk`` registers
+580 to 710 ps at SS on the global routes' estimate, 492 to 528 ps
+extracted, 528 to 555 ps on the placement's estimate; ``ctrl_clk`` 539 ps
+extracted). Hold repaired on that estimate took 14,506 buffers in T4, and
+some of them later cost setup (T4's worst path, from the register block to
+the dispatcher, holds 20 hold buffers). T5 and T6 left hold to a new stage
+on the extracted layout (7_eco), but their detailed routes stopped at 9,467
+and 16,343 violations, so the global-route stage keeps its hold repair.
+
+The ECO stage (7_eco) repairs setup, hold and limits on the extracted route
+in rounds that are routed and extracted again (tools' ``routed_repair``);
+a round that brings violations or loses a met check is undone.
+
+=====  =========================================  ===========  =========  =======  ============================
+Run    Change                                     GR setup     Overflow   DRC      After routing
+=====  =========================================  ===========  =========  =======  ============================
+T4a    memory leaves, ctrl_clk balance, no cures  -35.3        105        n/a      trial on R5's views, to GR
+T4     the same on R6's views, ``c6273bc``        -48.8        102        42       sign-off -77.0 ps, 360 ends;
+                                                                                   hold -7.4 ps FF; IR 3.32%
+T5     no hold repair at global route             -42.0        78         9,467    extracted -48.0 ps,
+                                                                                   TNS -0.55 ns, hold -14.3
+T6     T5 with the new M8/M9 straps               n/a          121        16,343   stopped
+T7     new straps, hold repair at GR, 0.65        -25.5        157        12,200   stopped
+T8     T7 at a placement density of 0.60          -20.2        43         4        flow -3.1 ps after 7_eco,
+                                                                                   hold +5.1 ps FF
+=====  =========================================  ===========  =========  =======  ============================
+
+Global-route setup is at SS on the global routes' estimate after the
+stage's repairs, in ps. T4's figures after routing are the sign-off
+command's (``--only slack,electrical``, ``--only ir`` and ``--only drc``
+runs on T4's layout): setup -77.0 ps (4.315 ns over 360 endpoints), hold
+-7.4 ps at FF on 5 endpoints, electrical pass, static drop 3.32% VDD and
+2.35% VSS, the kit's DRC deck pass. T7's detailed route gave up with the
+count falling too slowly (98,717 to 37,670 in 16 passes), its violations
+between x = 180 and 240 um and y = 80 and 180 um, where 16,282 cells stood
+on 60 x 80 um, 3,447 of them repair buffers and 2,928 hold buffers; at a
+density of 0.60 (T8) the global route overflowed on 43 edges and the
+detailed route closed but for four spacing faults on M4 between bank
+macros that the floorplan places 18 nm apart (banks 0 and 1, 2 and 3, 4
+and 5, 6 and 7). A trial at a route adjustment of 0.25 also closed to the
+same four and was stopped. T8's ECO stage took setup at SS from -17.3 to
+-3.1 ps (TNS -12.1 ps) and hold at FF from -6.1 to +5.1 ps in two rounds;
+T8 has 110,050 cells without fill (T3: 151,448), about 17,400 of them hold
+buffers.
+
+T8 was built by ``make`` on commit ``f6df5c6`` with the density of the
+following commit, in a worktree, and its build copied into the project's
+build folder, where ``make`` then found every stage up to date.
+
 Not done
 ========
 
