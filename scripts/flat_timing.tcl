@@ -28,7 +28,7 @@ link_design cody_lss
 
 # parasitics: the top's, and the partition's under each instance
 read_spef $::env(TOP_SPEF)
-set partitions [lsort [get_full_name [get_cells -filter "ref_name == lss_part" *]]]
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == lss_part" *] {get_full_name $cell}]]
 foreach partition $partitions {
     read_spef -path $partition $::env(PART_SPEF)
 }
