@@ -161,15 +161,55 @@ T8 was built by ``make`` on commit ``f6df5c6`` with the density of the
 following commit, in a worktree, and its build copied into the project's
 build folder, where ``make`` then found every stage up to date.
 
+Whole sign-off run of T8
+========================
+
+``signoff run signoff/cody_lss.toml -j 4`` on T8 (``build/signoff/cody_lss.full``,
+89 minutes at four threads, beside the project's own checks):
+
+.. code-block:: text
+
+   PASS  structure, crossings, equiv, rtl, bench, coverage, mutants, power, placement, grid
+   PASS  lvs          7 of 7 items passed, 1550 s
+   PASS  gatesim      24 of 24 items passed, 1568 s
+   PASS  electrical   13 of 13 items passed, 1573 s
+   PASS  parasitics   3 of 3 items passed, 1575 s
+   OPEN  slack        35 of 36 items passed, 1578 s
+           fail setup/func/SS: -0.004365 ns (at least 0), noc_rst_n to u_refill.fill_addr[10]$_DFFE_PP_/D;
+                48 of 40193 endpoints miss, by 0.08356 ns in all
+   FAIL  ir           0 of 2 items passed, 4500 s
+           fail drop/VDD: 4.3589 % (at most 2), 30.5 mV at u_part1 (352.08, 300.597)
+           fail drop/VSS: 4.6589 % (at most 2), 32.6 mV at u_part3 (352.08, 34.587)
+   FAIL  routing      6 of 7 items passed, 5145 s
+           fail pending/*: nothing fails under the pending row cody_lss:routing: remove the row
+   PASS  drc          3 of 3 items passed, 5333 s
+   PASS  levels       1 of 1 items passed
+   OPEN  record       runs/signoff.csv has no row for cody_lss
+   SIGNOFF FAIL cody_lss (not signed off): 26 passed; failed: routing, ir; open: slack, record
+   figures: synth_cells=61240 power_mw=428.39 setup_slack_ns=-0.004365 hold_slack_ns=0.001708
+
+Hold passes at every corner (+1.7 ps at FF), and the gate-level simulation,
+LVS, DRC, structure, crossings and levels checks that T3 missed pass. The
+routing check failed only on its pending row: the sign-off trace counts
+none of the four macro spacing faults that the router reports, and the row
+has left the list; the faults themselves stand as a weakness of the
+floorplan (the next run leaves a site between neighbouring banks). Setup
+misses by 4.4 ps on 48 endpoints behind the NoC reset input, whose port
+budget leaves 394 ps. The static drop rose to 4.36% and 4.66%, now worst
+inside two partitions, where T4 (older straps) had 3.32% and 2.35% in the
+crossbar column; the cause was not analysed in this session. Flat timing
+over both levels on the flow's extraction (own check): setup +2.4 ps and
+hold +11.3 ps at SS, hold +2.9 ps at FF.
+
 Not done
 ========
 
-The top does not route clean. The next runs, in order: a register for the
-refill's write data beside each bank (the fill path then crosses the die in
-a cycle of its own, with the bank's write one cycle later), the memories
-clocked with the queue registers rather than ahead of them, and more room
-where the router failed (the gap row's west end and bank 1). Flat timing
-over both levels waits for a top layout that extracts.
+The top is not signed off. Next, in order: the static drop (find why the
+partitions' share rose with the new M8/M9 straps: their M6 to M7 joins,
+the feed points, or the partitions' power taken at their pins), a site
+between neighbouring bank macros for the router's four spacing faults, and
+the 48 setup ends behind ``noc_rst_n`` (the ECO stage ended its rounds at
+-3.1 ps on its own extraction for too little gain).
 
 Whole sign-off run of T3
 ========================
