@@ -79,3 +79,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 69
+
+# outline at RTL freeze: partitions at 62% utilization, about 1.4 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 157000
