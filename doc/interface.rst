@@ -107,7 +107,9 @@ Port                Dir  Width  Description
 ==================  ===  =====  ===============================================
 
 Reads use one ID and return in order. At most four bursts are outstanding.
-``noc_rready`` is high whenever the master is out of ``noc_rst_n``. A beat
+``noc_rready`` follows ``noc_rst_n`` two ``clk`` edges later, as does the
+clearing of ``noc_arvalid``: the reset is registered once at the port before
+it reaches the tracker. A beat
 with ``noc_rresp`` other than OKAY is written like any other, and sets
 NOC_ERROR.
 

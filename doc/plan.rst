@@ -305,7 +305,13 @@ of ``rst_n`` covers the asynchronous sampling (one cycle), the synchronizer
 for ``ctrl_clk`` to see the core in reset (two ``ctrl_clk`` cycles); 16 cycles
 covers all with room. The other resets are synchronous and each clears its
 registers at one edge; the two-cycle minimum also clears a station or output
-register whose state is random at power-up.
+register whose state is random at power-up. ``noc_rst_n`` is taken into one
+register at the north edge, which then drives the tracker and the refill's
+pointers across the die, because its port budget (320 ps) leaves too little
+of the cycle for that fan-out. Its minimum length is the port register's
+sampling edge (one cycle) and the clearing edge (one cycle), so it stays at
+two cycles, and the tracker is cleared one cycle later than the other
+synchronous resets clear theirs.
 
 What each reset alone does is given in the interface specification.
 

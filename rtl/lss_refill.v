@@ -102,6 +102,14 @@ module lss_refill (
     row_limit <= ($signed(gate_row) < $signed(end_row)) ? gate_row : end_row;
   end
 
+  // The NoC reset is taken into one register at the port and fanned out
+  // from there, since the port's budget leaves too little of the cycle to
+  // reach the tracker and the fill pointers across the die.
+  reg         noc_live;
+
+  always @(posedge clk)
+    noc_live <= noc_rst_n;
+
   // read tracker, cleared by noc_rst_n alone
   reg  [23:0] ar_addr;
   reg  [2:0]  owed_bursts;
@@ -125,13 +133,13 @@ module lss_refill (
 
   wire row_open = $signed({2'b00, req_row}) < $signed(row_limit);
   wire issue = running && !seeking && !discard && noc_rready && !noc_arvalid && !owed_bursts[2] && row_open;
-  wire take = beat && noc_rst_n && !discard;
+  wire take = beat && noc_live && !discard;
   wire row_end = take && (fill_col == COL_LAST);
   wire fill_step = seeking ? (fill_row != first_row) : row_end;
 
   always @(posedge clk) begin
-    noc_rready <= noc_rst_n;
-    if (!noc_rst_n) begin
+    noc_rready <= noc_live;
+    if (!noc_live) begin
       noc_arvalid <= 1'b0;
       owed_bursts <= 3'd0;
       beat_count <= 3'd0;
@@ -181,7 +189,7 @@ module lss_refill (
       fill_col <= 9'd0;
       fill_addr <= frame_base[31:8];
     end else begin
-      if (!noc_rst_n)
+      if (!noc_live)
         fill_col <= 9'd0;
       else if (take)
         fill_col <= row_end ? 9'd0 : fill_col + 9'd1;
@@ -194,7 +202,7 @@ module lss_refill (
   end
 
   always @(posedge clk) begin
-    if (seeking || !noc_rst_n) begin
+    if (seeking || !noc_live) begin
       req_row <= fill_row;
       req_slot <= fill_slot;
       req_burst <= 6'd0;
