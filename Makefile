@@ -75,6 +75,8 @@ cody_lss_PLACE := PLACE_DENSITY=0.60 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SCAN
 cody_lss_ROUTE := CLOCK_WIRE_LAYER=M5 CLOCK_SLEW=50 CLOCK_SKEW=25 MEMORY_MASTERS=fakeram7_.* \
     MEMORY_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L HOLD_MARGIN=5 ROUTE_ADJUSTMENT=0.15 SLEW_MARGIN=10 HOLD_AT_GROUTE=1 \
     $(CLOCK_BALANCE) ROUTED_DB=7_eco.odb
+# hold margin of the repair on the routed top's own extraction
+cody_lss_ECO := ECO_HOLD_MARGIN=10
 
 # the layout that the final stage starts from: the route, or its repair
 routed_db = $(patsubst ROUTED_DB=%,%,$(filter ROUTED_DB=%,$($(1)_ROUTE)))
@@ -136,9 +138,9 @@ build/$(1)/7_route.odb: build/$(1)/7_route.inputs
 # the repair on extracted wires, for a level whose ROUTED_DB is 7_eco.odb
 build/$(1)/7_eco.inputs: build/$(1)/7_route.odb flow/corners.tcl $$(LAYOUT_HOOKS) flow/eco.tcl flow/report.tcl \
         constraints/$(1).sdc FORCE
-	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE) $$($(1)_ROUTE))
+	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE) $$($(1)_ROUTE) $$($(1)_ECO))
 build/$(1)/7_eco.odb: build/$(1)/7_eco.inputs
-	$$(call level_env,$(1)) $$(call corner_env,$(1)) $$($(1)_PLACE) $$($(1)_ROUTE) DONT_USE="$$(LAYOUT_DONT_USE)" \
+	$$(call level_env,$(1)) $$(call corner_env,$(1)) $$($(1)_PLACE) $$($(1)_ROUTE) $$($(1)_ECO) DONT_USE="$$(LAYOUT_DONT_USE)" \
 	    $$(LAYOUT) flow/eco.tcl > build/$(1)/7_eco.log 2>&1
 
 build/$(1)/8_final.inputs: build/$(1)/$$(call routed_db,$(1)) flow/corners.tcl $$(LAYOUT_HOOKS) flow/final.tcl flow/report.tcl \
@@ -163,8 +165,12 @@ PART_VIEWS := build/lss_part/lss_part_slow.lib build/lss_part/lss_part_typical.l
 VIEW_CORNER_slow := SS
 VIEW_CORNER_typical := TT
 VIEW_CORNER_fast := FF
-build/lss_part/lss_part.lef: build/lss_part/8_final.odb flow/abstract.tcl
+# The supply straps leave the abstract as pin shapes across the whole block,
+# cut here into pieces at the M5 strap pitch, since the top's grid analysis
+# feeds a block at each shape's centre.
+build/lss_part/lss_part.lef: build/lss_part/8_final.odb flow/abstract.tcl scripts/segment_supply_pins.py
 	$(call level_env,lss_part) $(LAYOUT) flow/abstract.tcl > build/lss_part/abstract.log 2>&1
+	$(PYTHON) scripts/segment_supply_pins.py build/lss_part/lss_part.strips.lef $@ > build/lss_part/segment_pins.log
 build/lss_part/lss_part_%.lib: build/lss_part/8_final.odb flow/abstract.tcl constraints/lss_part.sdc constraints/lss_part.view.sdc
 	$(call level_env,lss_part) CELL_LIBS="$(call corner_libs,$(VIEW_CORNER_$*))" VIEW=$* \
 	    $(LAYOUT) flow/abstract.tcl > build/lss_part/abstract_$*.log 2>&1

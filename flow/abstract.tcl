@@ -10,5 +10,5 @@ if {[info exists ::env(VIEW)]} {
     read_spef $level_dir/8_final.spef
     write_timing_model -library_name ${level}_$::env(VIEW) $level_dir/${level}_$::env(VIEW).lib
 } else {
-    write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
+    write_abstract_lef -bloat_occupied_layers $level_dir/$level.strips.lef
 }

@@ -10,9 +10,10 @@ noise_repair
 
 # The routed layout is extracted and repaired in rounds: setup, hold and
 # limits, each round routed and extracted again, and a round that loses is
-# undone. Hold is judged here on the extracted tree.
+# undone. Hold is judged here on the extracted tree, with a margin of its
+# own for the difference between this extraction and sign-off's.
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-routed_repair $bottom $top $::env(HOLD_MARGIN) $reports/7_eco_drc.rpt
+routed_repair $bottom $top $::env(ECO_HOLD_MARGIN) $reports/7_eco_drc.rpt
 check_antennas -report_file $reports/7_eco_antennas.rpt
 
 write_db $level_dir/7_eco.odb

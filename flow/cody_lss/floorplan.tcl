@@ -55,8 +55,13 @@ place_macro -macro_name u_part3 -location [list $east $margin] -orientation R180
 # rows north (banks 0 to 3) and south (4 to 7) of the through-bus gap row,
 # two banks on each side of the crossbar column. The outer banks stand at
 # the core's edges, so the column takes all the width that the banks leave.
+# Banks abut in pairs across the outer columns. The macros cover their whole
+# outline with M4, so a pair keeps at least the wide-metal spacing of M4 apart.
+set m4 [[$db getTech] findLayer M4]
+set bank_gap [microns [$m4 getSpacing [$ram getWidth] [$ram getHeight]]]
+puts [format "bank gap %.3f um" $bank_gap]
 set center [expr {$die_width / 2}]
-set bank_width [snap [expr {2 * $ram_width + $column}] $site]
+set bank_width [snap [expr {2 * $ram_width + $column + $bank_gap}] $site]
 set crossbar [expr {$core_width - 4 * $bank_width - 2 * $margin}]
 puts [format "crossbar column %.2f um" $crossbar]
 set south_row [snap [expr {$margin + $part_height + $spacing}] $m4_pitch]

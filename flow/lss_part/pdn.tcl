@@ -19,11 +19,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The register files draw about 9 mW each, through their M4 rails. The
 # core's straps cross the smaller one once, which dropped 2% on it, so their
-# own M5 straps run at 1.08 um.
+# own M5 straps run at 1.08 um. The macro grid's halo stays at 1 um: at
+# 2 um it cut the core's M5 strap beside the output buffer, and the drop
+# there rose to 1.15%.
 set register_files [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
     expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
 }]]
-define_pdn_grid -name register_files -macro -cells $register_files -halo {2.0 1.0 2.0 1.0}
+define_pdn_grid -name register_files -macro -cells $register_files -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
