@@ -1,6 +1,9 @@
 include tools/tools.mk
 
-THREADS ?= 4
+# the layout tool repeats its result exactly only at a fixed thread count:
+# the run records use eight; sign-off runs take SIGNOFF_JOBS
+THREADS ?= 8
+SIGNOFF_JOBS ?= 4
 PYTHON ?= python3
 export THREADS
 
@@ -179,12 +182,13 @@ build/lss_part/lss_part_%.lib: build/lss_part/8_final.odb flow/abstract.tcl cons
 SIGNOFF ?= signoff
 LEVELS := lss_part cody_lss
 
-verify:
-	$(SIGNOFF) run signoff/lss_part.toml --only lock,design,bench --out build/signoff/lss_part.verify
-	$(SIGNOFF) run signoff/cody_lss.toml --only lock,design,bench --out build/signoff/cody_lss.verify
-	$(SIGNOFF) run signoff/lss_part.toml --only coverage -j $(THREADS) --out build/signoff/lss_part.coverage
-	$(SIGNOFF) run signoff/cody_lss.toml --only coverage -j $(THREADS) --out build/signoff/cody_lss.coverage
-	$(SIGNOFF) run signoff/cody_lss.toml --only mutants -j $(THREADS) --out build/signoff/cody_lss.mutants
+verify: $(addprefix verify-,$(LEVELS)) $(addprefix coverage-,$(LEVELS)) mutants-cody_lss
+verify-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.verify
+coverage-%:
+	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/$*.coverage
+mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*.mutants
 
 early: $(addprefix early-,$(LEVELS))
 early-%: build/%/4_place.odb
@@ -207,14 +211,11 @@ equiv-%: build/%/$(EQUIV_STAGE).odb
 
 # the sign-off command's checks of a routed layout that CI holds: constraints
 # that match nothing, unconstrained ends, macros, supplies, routing and slack
-# The top's routing check is left out while its layout holds thousands of
-# router violations, since tracing them took over an hour; the router's own
-# count stands in the top's route log and the pending list.
 lss_part_LAYOUT_CHECKS := sdc,constrained,exceptions,placement,macros,grid,routing,slack
-cody_lss_LAYOUT_CHECKS := sdc,constrained,exceptions,placement,macros,grid,slack
+cody_lss_LAYOUT_CHECKS := sdc,constrained,exceptions,placement,macros,grid,routing,slack
 layout: $(addprefix layout-,$(LEVELS))
 layout-%: build/%/8_final.odb
-	$(SIGNOFF) run signoff/$*.toml --only $($*_LAYOUT_CHECKS) -j $(THREADS) --out build/signoff/$*.layout
+	$(SIGNOFF) run signoff/$*.toml --only $($*_LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$*.layout
 
 # own simulation checks, on the netlists of NETLIST_STAGE
 NETLIST_STAGE ?= 8_final
@@ -278,7 +279,7 @@ checks:
 slack-%: build/%/8_final.odb
 	$(SIGNOFF) run signoff/$*.toml --only slack,electrical --out build/signoff/$*.slack
 signoff-%: build/%/8_final.gds
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --out build/signoff/$*.full
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*.full
 
 # CI runs each own check through own_check.sh, which counts a failure as open
 # only while signoff/pending lists the check with its figure
@@ -291,9 +292,19 @@ checks-selftest: scan-shift-selftest reset-check-selftest bank-latency-selftest 
 	scripts/own_check.sh flat_timing $(MAKE) flat-timing-selftest
 	scripts/test_own_check.sh
 
-# continuous integration: every check runs, and any failure fails the run
+# continuous integration: every check runs, and any failure fails the run.
+# Three steps, each a few jobs side by side: the RTL checks beside the
+# partition's flow, the top's flow beside the partition's checks, then the
+# top's checks and the project's own.
+CI_JOBS ?= 3
 ci:
-	$(MAKE) -k verify part build/cody_lss/8_final.gds early rules equiv layout checks-ci checks-selftest
+	status=0; \
+	$(MAKE) -k -j $(CI_JOBS) verify abstract build/lss_part/8_final.gds || status=1; \
+	$(MAKE) -k -j $(CI_JOBS) build/cody_lss/8_final.gds ci-partition || status=1; \
+	$(MAKE) -k -j $(CI_JOBS) ci-top checks-ci checks-selftest || status=1; \
+	exit $$status
+ci-partition: early-lss_part rules-lss_part equiv-lss_part layout-lss_part
+ci-top: early-cody_lss rules-cody_lss equiv-cody_lss layout-cody_lss
 
 # every level from a clean build to GDS, the whole sign-off run of each and
 # the project's own checks
@@ -301,7 +312,7 @@ signoff: build/lss_part/8_final.gds build/cody_lss/8_final.gds
 	$(MAKE) -k signoff-lss_part signoff-cody_lss checks
 
 .PHONY: all part top synth floorplan pdn place route gds abstract signoff clean verify early rules rules-selftest \
-    equiv ci FORCE scan-shift scan-shift-lss_part scan-shift-cody_lss scan-shift-selftest reset-check \
+    equiv ci ci-partition ci-top FORCE scan-shift scan-shift-lss_part scan-shift-cody_lss scan-shift-selftest reset-check \
     reset-check-selftest bank-latency bank-latency-selftest bus-latency bus-latency-selftest checks \
     flat-timing flat-timing-slow flat-timing-fast flat-timing-selftest power-sources layout checks-ci checks-selftest
 all: part top
