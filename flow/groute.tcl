@@ -31,8 +31,29 @@ repair_timing -setup -skip_vt_swap
 # HOLD_AT_GROUTE=0 keeps the clock stage's hold repair alone and mends hold
 # on the extracted layout; the top's trials T5 and T6 did so, but their
 # detailed routes did not converge, so both levels repair hold here.
+# Hold between two clocks is left out here: clk's tree is mostly wire,
+# which this estimate runs about 100 ps late, while ctrl_clk's root chain
+# of balance buffers barely moves, so the padding went on paths that the
+# extracted route times with room (T9: 11 hold buffers on the register
+# block's path into the dispatcher, -74.8 ps of setup at sign-off). The
+# repair on the extracted layout mends hold between the clocks.
 if {$::env(HOLD_AT_GROUTE)} {
+    set clocks [all_clocks]
+    foreach launch $clocks {
+        foreach capture $clocks {
+            if {$launch ne $capture} {
+                set_false_path -hold -from $launch -to $capture
+            }
+        }
+    }
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    foreach launch $clocks {
+        foreach capture $clocks {
+            if {$launch ne $capture} {
+                unset_path_exceptions -hold -from $launch -to $capture
+            }
+        }
+    }
 }
 # the hold buffers drive wires too; their slew is repaired with a margin for
 # what routing adds over the global route's estimate
