@@ -30,6 +30,15 @@ refill beat blocks its bank for the cycle. The refill is one beat a cycle in
 bursts of eight, one burst every 448 cycles (1.8% of the cycles), with beat
 c of a row in bank 4 x row[0] + c mod 4.
 
+With held taps (the default), each lane keeps two held entries and a replay
+queue of four, as the specification's Held taps section gives them. A tap of
+a new sample whose place and pixel match an entry is not requested. It goes
+into the replay queue in its own issue phase, needing room there instead of a
+credit, and enters the blend two cycles after the entry's own fetch has
+passed it, in a cycle in which no returned tap enters. The misses of a sample
+take the entries that neither this sample nor a waiting replay uses, lowest
+entry first.
+
 The score is taken four cycles after the last tap returns, which frees the
 sample slot. The softmax takes 32 cycles a pixel in partition order, and
 the pixel slot (two a partition) is returned to the top two cycles later.
@@ -61,6 +70,9 @@ still      none
 
 Results
 =======
+
+The tables of this section are the crossbar alone, without held taps
+(``--held 0``).
 
 Rows 0 and 1 (the rows of the testbench workload), refill spread:
 
@@ -107,7 +119,7 @@ then runs the lanes out of credits (33,442 stalled issue cycles), and a
 stalled tap pushes its sample into the next phase frame.
 
 The detail that decides it is that a bank whose grant is refused idles. The
-other parameters change little:
+other parameters change little (each run with ``--held 0``):
 
 ======================================================  =========  =======
 Lateral set, rows 0 and 1, L = 2                        cycles/px  Options
@@ -142,7 +154,7 @@ before the lanes choose (a refused grant is a dropped read), so a lane can
 instead accept its two oldest grants in one cycle, with a small spill queue
 for the second tap beside its E4 register. A lane takes a second grant only
 when its spill entries plus the second grants of the two cycles before are
-fewer than the queue's depth (``--accept 2 --spill N``).
+fewer than the queue's depth (``--accept 2 --spill N --held 0``).
 
 =========================  ==========  ==========  ==========  ==========
 L = 2, cycles a pixel      forward     turn        lateral     still
@@ -160,8 +172,7 @@ each of eight lanes across the middle band, the top grew from 60,539 to
 89,977 cells, and setup missed by 1.18 ns on the bank-to-spill path against
 0.26 ns before. The crossbar went back to one grant a lane, and the script's
 default is ``--accept 1``. The rate of the lateral set, and of forward and
-turn deep in the frame, stays over 66 in the model. It is listed as open in
-signoff/pending. The testbench workload (forward motion, rows 1 and 2)
+turn deep in the frame, stayed over 66 in the model until held taps. The testbench workload (forward motion, rows 1 and 2)
 measures 59.3 cycles a pixel against the limit of 69.
 
 The two-grant crossbar was placed again on the floorplan of run C9 (156 um
@@ -173,6 +184,104 @@ top also nears the sign-off command's fit of about 110,000 cells a level on
 this machine. The crossbar stays at one grant a lane, and the rate stays
 open.
 
+Held taps
+=========
+
+Far bins move the tap by less than a pixel from one sample of a lane to the
+next, so many taps of a sample were fetched for the sample before. Three
+ways to use that, or to keep granted banks busy, were modelled against the
+one-grant crossbar:
+
+(a) held taps, where a lane keeps the tap values of its recent fetches for
+the pixel in work and does not request a tap that it holds;
+(b) nomination, where a lane names one of its four oldest entries a cycle
+ahead and bids with that entry alone, so no bank grants a lane that refuses
+it (the nominee is the oldest entry at whose bank no other lane holds an
+older one);
+(c) merging, where a lane takes a tap that the other lane of its partition
+fetched for the same pixel instead of requesting it (four entries a lane,
+looked up by the other lane only).
+
+Worst figure over the four sets, cycles a pixel:
+
+===========================================  =======  =======  =======  =======
+Candidate                                    L = 2    L = 2    L = 1    L = 1
+                                             rows     rows     rows     rows
+                                             0-1      115-116  0-1      115-116
+===========================================  =======  =======  =======  =======
+none (``--held 0``)                          72.71    71.18    112.50   112.84
+(a) one entry, replay queue of 8             61.88    64.15    112.91   114.47
+(a) two entries, replay queue of 4           60.84    61.00    113.58   113.87
+(a) two entries, replay queue of 8           58.02    59.94    112.19   113.04
+(a) four entries, replay queue of 8          56.64    56.85    112.40   112.50
+(b) nomination (``--held 0 --nominate``)     78.29    80.04    112.40   118.54
+(c) merging (``--held 4 --share merge``)     59.10    62.30    112.50   112.84
+===========================================  =======  =======  =======  =======
+
+Nomination is worse than the crossbar as specified. A lane that bids with
+one entry leaves its other three idle at banks that nobody else wants, and
+its nominee, chosen from the queues of the cycle before, can still lose its
+bank. The lateral set at rows 0 and 1 then stalls 45,855 issue cycles for
+credits, against 33,442 as specified. Merging
+brings every set under 66 at L = 2, but the tap has to cross from one lane
+to the other, a second 256-bit path into each lane's correlation or a shared
+tap store for the pair, and L = 1 gains nothing from it. Held taps of one
+entry meet 66 with only 1.85 cycles to spare. Two entries with a queue of
+four are chosen: the model's default (``HELD_ENTRIES``, ``REPLAY_DEPTH``).
+
+The chosen design, every set:
+
+=========  ==========  ===========  ==========  ===========  ==============
+Set        L = 2       L = 2        L = 1       L = 1        held, L = 2
+           rows 0-1    rows 115-6   rows 0-1    rows 115-6   rows 0-1
+=========  ==========  ===========  ==========  ===========  ==============
+forward    57.94       61.00        112.91      113.87       38.8%
+turn       57.41       60.33        112.71      113.66       42.8%
+lateral    60.84       60.96        113.58      113.84       36.5%
+still      57.71       56.99        112.63      112.67       47.0%
+=========  ==========  ===========  ==========  ===========  ==============
+
+The last column is the share of inside taps served by a held entry. The
+lateral set at rows 0 and 1 goes from 317,960 grants to 201,874, and the
+refused grants from 86,520 to 47,186. L = 1 loses up to one cycle a pixel
+against the crossbar alone, because a replay waits for its entry's fetch,
+and stays far under 138.
+
+The figures of every candidate, per set:
+
+=========================  ============  =======  =======  =======  =======
+Candidate                  Rows, L       forward  turn     lateral  still
+=========================  ============  =======  =======  =======  =======
+none                       0-1, 2        60.83    61.22    72.71    65.40
+none                       115-116, 2    71.18    70.57    70.00    64.85
+none                       0-1, 1        112.11   112.09   112.50   112.11
+none                       115-116, 1    112.84   112.66   112.41   112.11
+(a) one entry, queue 8     0-1, 2        57.96    56.77    61.88    58.29
+(a) one entry, queue 8     115-116, 2    63.32    62.68    64.15    57.27
+(a) one entry, queue 8     0-1, 1        112.11   112.09   112.91   112.25
+(a) one entry, queue 8     115-116, 1    113.60   114.47   112.64   112.40
+(a) two entries, queue 8   0-1, 2        56.35    56.23    58.02    57.24
+(a) two entries, queue 8   115-116, 2    59.70    59.94    59.43    56.29
+(a) two entries, queue 8   0-1, 1        112.11   112.09   112.19   112.11
+(a) two entries, queue 8   115-116, 1    113.04   112.70   112.20   112.21
+(a) four entries, queue 8  0-1, 2        56.21    56.22    56.64    56.11
+(a) four entries, queue 8  115-116, 2    56.85    56.55    56.37    56.11
+(a) four entries, queue 8  0-1, 1        112.12   112.12   112.40   112.11
+(a) four entries, queue 8  115-116, 1    112.50   112.40   112.42   112.11
+(b) nomination             0-1, 2        67.00    66.94    78.29    71.48
+(b) nomination             115-116, 2    80.04    77.30    78.54    71.62
+(b) nomination             0-1, 1        112.38   112.20   112.33   112.40
+(b) nomination             115-116, 1    118.54   116.87   113.97   112.46
+(c) merging                0-1, 2        59.02    58.28    59.10    57.34
+(c) merging                115-116, 2    62.30    59.46    59.33    59.36
+(c) merging                0-1, 1        112.11   112.09   112.50   112.11
+(c) merging                115-116, 1    112.84   112.66   112.41   112.11
+=========================  ============  =======  =======  =======  =======
+
+The model takes a held value as usable two cycles after its fetch enters the
+blend, as the specification places it. Neither the testbench nor a layout
+has measured the chosen design in this run.
+
 Commands
 ========
 
@@ -180,8 +289,15 @@ Commands
 
    python3 model/cycle_model.py
    python3 model/cycle_model.py --row 115
-   python3 model/cycle_model.py --accept 1 --sets lateral
+   python3 model/cycle_model.py --held 0
+   python3 model/cycle_model.py --held 1 --replays 8
+   python3 model/cycle_model.py --replays 8
+   python3 model/cycle_model.py --held 4 --replays 8
+   python3 model/cycle_model.py --held 0 --nominate
+   python3 model/cycle_model.py --held 4 --replays 8 --share merge
+   python3 model/cycle_model.py --accept 1 --sets lateral --held 0
 
-The script prints a line a set and lane count, and exits with status 1 when
-a set is above 66 cycles a pixel at L = 2. Each run takes about 5 s a set
-and lane count.
+Each line was also run with ``--row 115``. The script prints a line a set and
+lane count, with the taps served by held entries in the last column, and
+exits with status 1 when a set is above 66 cycles a pixel at L = 2. Each run
+takes about 5 s a set and lane count.
