@@ -247,7 +247,8 @@ that the plan asks of the model, while the testbench workload measures 64.05.
 Letting a lane take two grants, with a two-entry spill queue at its return
 register, brought every set to 66 or below in the model, but at placement it
 added 30,000 cells to the top and missed setup by 1.2 ns on the return path,
-so it was not kept (cycle model run record). This stays open.
+so it was not kept (cycle model run record). Held taps (below) remove the
+loss instead by asking the banks for fewer taps.
 
 Each returned tap carries its request's tag, so the lane assembles samples in
 any order. Lane 0 issues its even-row taps in phases 0 and 1 of a four-cycle
@@ -260,7 +261,119 @@ Rate
 
 A lane issues one sample every four cycles, so the block needs 112 / L cycles
 a pixel at best, 56 at L = 2. The limit is 69 cycles a pixel at L = 2 (138 at
-L = 1) over two rows with a warm line cache.
+L = 1) over two rows with a warm line cache. With held taps the cycle model
+gives at most 61.00 at L = 2 and 113.87 at L = 1 over the four pose sets at
+rows 0 and 1 and at rows 115 and 116 (cycle model run record, M2).
+
+Held taps
+=========
+
+From one sample of a lane to the next the bin steps by L, and for far bins
+the tap moves by less than a pixel, so a sample often needs taps that the
+lane fetched for the sample before. Each lane therefore keeps two held
+entries. An entry holds the value e_t >>> 10 of one fetched tap for the
+pixel in work, and a later sample of the same pixel that needs the same tap
+takes that value instead of asking the line cache. The held value depends on
+the previous-frame word and on the current pixel's features only, never on
+the bin, so the result is the same bit for bit. Holding the 18-bit value
+instead of the 256-bit word keeps an entry small, and it ties the entry to
+its pixel.
+
+==========  =====  =====================================================
+Field       Bits   Contents
+==========  =====  =====================================================
+valid       1      the entry can be matched
+pixel slot  1      the pixel buffer slot of the pixel that filled it
+bank        3      line cache bank of the tap
+word        9      bank word of the tap
+fetch tag   5      sample slot and tap index t of the fetch that fills it
+filled      1      the value has arrived
+value       18     e_t >>> 10 of that fetch, signed
+==========  =====  =====================================================
+
+Lookup and allocation
+---------------------
+
+The lookup runs in the cycle in which a sample takes its sample slot, on
+the entries as they stand before that edge. An inside tap of the sample is
+held when a valid entry has the sample's pixel slot and the tap's bank and
+word. A tap that is not inside is never looked up and never takes an entry,
+and it is counted in OUTSIDE_COUNT as before. The four taps of a sample lie
+in four banks, so each entry matches at most one of them.
+
+At the same edge:
+
+* every entry whose pixel slot differs from the sample's is cleared (valid
+  low), so an entry lives only for the pixel that filled it;
+* each inside tap that is not held, taken in the order t = 0 to 3, takes the
+  lowest-numbered free entry, if one is left, and the entry is loaded with
+  the tap's place, the sample's pixel slot, the fetch tag (sample slot, t),
+  valid high and filled low.
+
+An entry is free when this sample does not match it and no held tap refers
+to it, neither one of the issuing sample that has not yet gone into the
+replay queue nor one in the queue. A tap that finds no free entry is
+fetched and is not held. Fetched taps are requested exactly as before.
+
+Fill and replay
+---------------
+
+A held tap is issued in its own phase of the four-cycle frame, like a fetched
+tap, but it sends no request and takes no credit. It goes instead into the
+lane's replay queue of four entries (entry number and tag). When the queue
+is full the tap waits, as a fetched tap waits for a credit, and holds the
+lane's next sample back in the same way.
+
+When a fetched tap reaches the blend's first stage (its group sums leave
+the correlation) with a tag equal to the fetch tag of an entry that is not
+filled, that entry takes the tap's e_t >>> 10 at the next edge and is
+filled. A filled entry is never written by a later tap with the same tag,
+because a sample slot is reused after its taps are done.
+
+The head of the replay queue enters the blend's first stage in a cycle in
+which its entry is filled and the correlation offers no tap. A returned tap
+always goes first, since the return port cannot wait. The replay then goes
+through the blend as a fetched tap does. Its bilinear weight comes from its
+own sample slot and tap index, and the held value stands in place of
+e_t >>> 10. The first replay of an entry can enter two cycles after the
+fetch that fills it.
+
+Lifetime
+--------
+
+======================================  ============================================
+Event                                   Effect on the entries and the queue
+======================================  ============================================
+first sample of the next pixel          every entry of the old pixel slot is
+                                        cleared; replays already queued still
+                                        complete from their entries
+row or frame boundary                   a pixel boundary as above, so no value
+                                        crosses a pixel, row or frame
+refill write into a held tap's row      cannot happen: a slot is refilled only
+                                        after every partition has finished the
+                                        rows whose window holds it, so the window
+                                        of the pixel in work is never written
+``rst_n``                               clears every entry (valid and filled
+                                        low) and empties the replay queue
+``ctrl_rst_n``, ``noc_rst_n``,          do not reach the partitions; the entries
+``npu_w_rst_n``, ``prob_rst_n`` alone   and the queue are untouched
+======================================  ============================================
+
+Consecutive pixels of a lane always use different pixel buffer slots, so the
+slot compare together with the clearing at the pixel's first sample keeps a
+value from being used for another pixel. An entry that is cleared while a
+replay still refers to it keeps its value and its filled flag until that
+replay has left the queue, and only then can be loaded again.
+
+Ports and results
+-----------------
+
+Nothing changes at the ports of ``lss_part`` or ``cody_lss`` except the
+rate. Requests on ``req_`` and returns on ``tap_`` are fewer, the bank
+access of a fetched tap keeps its six edges (E0 to E6), and the crossbar is
+unchanged. Probabilities, OUTSIDE_COUNT and every register read the same
+values as without held taps, since the result of a pixel never depended on
+the order in which its taps complete.
 
 Partition
 =========
@@ -270,6 +383,7 @@ Unit               Job
 =================  ================================================================
 ``lss_pixel_buf``  features, logits and coordinates of two pixels
 ``lss_lane``       one lane: sample sequencing, tap issue, sample slots
+``lss_held``       a lane's held entries, their lookup and fill, the replay queue
 ``lss_warp``       projection, reciprocal, tap coordinates and weights
 ``lss_corr``       32 products of a tap with the current features, eight group sums
 ``lss_blend``      group weights, bilinear weight, accumulation, logit, saturation
@@ -442,6 +556,16 @@ partition core                   8,184 um2 of cells (57,260 cells at L = 2) over
                                  0.62, plus 515 um2 of register files and their
                                  halos: 13,715 um2, drawn as 226.8 x 64.8 um
                                  (14,697 um2, 69% used after placement)
+held taps                        134 registers a lane (two entries of 38 bits,
+                                 a replay queue of 4 x 6 bits and its 7 bits of
+                                 pointers and count, 8 bits of issue state and
+                                 19 in the blend) and about 420 cells of compare,
+                                 load and select logic: about 1,100 cells and
+                                 160 um2 a partition at 0.143 um2 a cell
+partition core with held taps    8,344 um2 of cells (about 58,400 cells) over
+                                 0.62, plus 515 um2: 13,973 um2, still inside
+                                 the drawn 14,697 um2, which stays; 58.8% of
+                                 the outline less the register files
 bank                             two 33.25 x 84 um macros facing across a 10 um
                                  logic column, 76.5 x 84 um
 middle band width                the core's width, 464.4 um: four banks at the
