@@ -8,6 +8,7 @@
     "rtl/lss_warp.v",
     "rtl/lss_corr.v",
     "rtl/lss_blend.v",
+    "rtl/lss_held.v",
     "rtl/lss_lane.v",
     "rtl/lss_pixel_buf.v",
     "rtl/lss_softmax.v",

@@ -15,6 +15,12 @@ module lss_blend (
   input             sum_valid,
   input  [4:0]      sum_tag,
   input  [143:0]    sum_group,
+  input             replay_valid,
+  input  [4:0]      replay_tag,
+  input  [17:0]     replay_value,
+  output            fill_valid,
+  output [4:0]      fill_tag,
+  output [17:0]     fill_value,
   output reg        sc_valid,
   input             sc_ready,
   output reg        sc_slot,
@@ -38,18 +44,23 @@ module lss_blend (
   wire [7:0]   slot_done;
 
   // bilinear weight factors
-  reg       b1_valid;
-  reg [4:0] b1_tag;
-  reg [8:0] b1_wu;
-  reg [8:0] b1_wv;
+  // a held tap enters only in a cycle without a tap from the correlation
+  reg        b1_valid;
+  reg        b1_replay;
+  reg [4:0]  b1_tag;
+  reg [8:0]  b1_wu;
+  reg [8:0]  b1_wv;
+  reg [17:0] b1_value;
 
-  wire [7:0] tap_fu = slot_fu[8*sum_tag[4:2] +: 8];
-  wire [7:0] tap_fv = slot_fv[8*sum_tag[4:2] +: 8];
+  wire [4:0] tap_tag = sum_valid ? sum_tag : replay_tag;
+  wire [7:0] tap_fu = slot_fu[8*tap_tag[4:2] +: 8];
+  wire [7:0] tap_fv = slot_fv[8*tap_tag[4:2] +: 8];
 
   always @(posedge clk) begin
-    b1_tag <= sum_tag;
-    b1_wu <= sum_tag[0] ? {1'b0, tap_fu} : 9'd256 - {1'b0, tap_fu};
-    b1_wv <= sum_tag[1] ? {1'b0, tap_fv} : 9'd256 - {1'b0, tap_fv};
+    b1_tag <= tap_tag;
+    b1_wu <= tap_tag[0] ? {1'b0, tap_fu} : 9'd256 - {1'b0, tap_fu};
+    b1_wv <= tap_tag[1] ? {1'b0, tap_fv} : 9'd256 - {1'b0, tap_fv};
+    b1_value <= replay_value;
   end
 
   // e_t as four sums over the radix-4 digits of the group weights, so the multiply spans two stages
@@ -110,10 +121,14 @@ module lss_blend (
   wire signed [27:0] e_full = $signed(digit[0].part) + ($signed(digit[1].part) <<< 2) + ($signed(digit[2].part) <<< 4)
                             + ($signed(digit[3].part) <<< 6);
 
+  assign fill_valid = b1_valid && !b1_replay;
+  assign fill_tag = b1_tag;
+  assign fill_value = e_full[27:10];
+
   always @(posedge clk) begin
     b2_tag <= b1_tag;
     b2_weight <= b1_wu[8] ? b1_wv : (b1_wv[8] ? b1_wu : {1'b0, weight_low[15:8]});
-    b2_e <= e_full[27:10];
+    b2_e <= b1_replay ? b1_value : e_full[27:10];
   end
 
   // w_t * (e_t >>> 10)
@@ -142,11 +157,13 @@ module lss_blend (
   always @(posedge clk) begin
     if (!rst_n) begin
       b1_valid <= 1'b0;
+      b1_replay <= 1'b0;
       b2_valid <= 1'b0;
       b3_valid <= 1'b0;
       fin_valid <= 1'b0;
     end else begin
-      b1_valid <= sum_valid;
+      b1_valid <= sum_valid || replay_valid;
+      b1_replay <= replay_valid;
       b2_valid <= b1_valid;
       b3_valid <= b2_valid;
       fin_valid <= b3_valid && acc_left == 3'd1;

@@ -85,22 +85,41 @@ module lss_lane #(
 
   // tap issue
   // an even lane sends even rows in phases 0 and 1 and odd rows in phases 2 and 3, an odd lane the reverse
+  // a held tap goes to the replay queue in its phase and needs room there instead of a credit
   reg  [3:0]  issue_pend;
+  reg  [3:0]  issue_held;
+  reg  [3:0]  issue_entry;
   reg  [2:0]  issue_slot;
   reg         issue_parity;
   reg  [11:0] issue_bank;
   reg  [35:0] issue_word;
   reg  [3:0]  credits;
+  wire        room;
+  wire        room_next;
 
   wire [1:0] issue_tap = {frame_phase[1] ^ issue_parity ^ ODD, frame_phase[0]};
   wire [3:0] issue_due = issue_pend & (4'b0001 << issue_tap);
-  wire [3:0] issue_sent = (credits != 4'd0) ? issue_due : 4'b0000;
+  wire       due_held = issue_held[issue_tap];
+  wire       may_send = due_held ? room : (credits != 4'd0);
+  wire [3:0] issue_sent = may_send ? issue_due : 4'b0000;
   wire [3:0] issue_left = issue_pend & ~issue_sent;
+  wire       push = (issue_sent != 4'd0) && due_held;
 
-  assign req_valid = issue_sent != 4'd0;
+  assign req_valid = (issue_sent != 4'd0) && !due_held;
   assign req_bank = issue_bank[3*issue_tap +: 3];
   assign req_word = issue_word[9*issue_tap +: 9];
   assign req_tag = {issue_slot, issue_tap};
+
+  // entries that a held tap still to be queued refers to
+  reg [1:0] issue_refs;
+  integer   r;
+
+  always @(*) begin
+    issue_refs = 2'b00;
+    for (r = 0; r < 4; r = r + 1)
+      if (issue_pend[r] && issue_held[r])
+        issue_refs[issue_entry[r]] = 1'b1;
+  end
 
   wire [3:0] credits_next = credits + {3'd0, req_credit} - {3'd0, req_valid};
 
@@ -120,7 +139,8 @@ module lss_lane #(
   reg  [2:0] alloc_slot;
 
   wire [1:0] last_tap = {~(issue_parity ^ ODD), 1'b1};
-  wire [3:0] last_sent = (credits_next != 4'd0) ? (issue_left & (4'b0001 << last_tap)) : 4'b0000;
+  wire       last_may = issue_held[last_tap] ? room_next : (credits_next != 4'd0);
+  wire [3:0] last_sent = last_may ? (issue_left & (4'b0001 << last_tap)) : 4'b0000;
   wire       issue_clear = (issue_left & ~last_sent) == 4'd0;
   wire       step_next = (frame_phase == 2'd2) && (!warp_valid || (issue_clear && slot_free != 8'd0));
 
@@ -151,8 +171,53 @@ module lss_lane #(
       issue_pend <= issue_left;
   end
 
+  // held taps of the new sample
+  wire [3:0] alloc_held;
+  wire [3:0] alloc_entry;
+  wire       fill_valid;
+  wire [4:0] fill_tag;
+  wire [17:0] fill_value;
+  wire       sum_valid;
+  wire       replay_valid;
+  wire [4:0] replay_tag;
+  wire [17:0] replay_value;
+
+  lss_held u_held (
+    .clk(clk),
+    .rst_n(rst_n),
+    .alloc(alloc),
+    .alloc_slot(alloc_slot),
+    .alloc_pslot(warp_pslot),
+    .alloc_inside(warp_inside),
+    .alloc_bank(warp_bank),
+    .alloc_word(warp_word),
+    .alloc_held(alloc_held),
+    .alloc_entry(alloc_entry),
+    .issue_refs(issue_refs),
+    .push(push),
+    .push_entry(issue_entry[issue_tap]),
+    .push_tag({issue_slot, issue_tap}),
+    .room(room),
+    .room_next(room_next),
+    .fill_valid(fill_valid),
+    .fill_tag(fill_tag),
+    .fill_value(fill_value),
+    .sum_valid(sum_valid),
+    .replay_valid(replay_valid),
+    .replay_tag(replay_tag),
+    .replay_value(replay_value)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      issue_held <= 4'd0;
+    else if (alloc)
+      issue_held <= alloc_held;
+  end
+
   always @(posedge clk) begin
     if (alloc) begin
+      issue_entry <= alloc_entry;
       issue_slot <= alloc_slot;
       issue_parity <= warp_parity;
       issue_bank <= warp_bank;
@@ -196,7 +261,6 @@ module lss_lane #(
   wire [6:0] alloc_bin = warp_index * LANES + LANE;
 
   // correlation with the current features of the tap's pixel
-  wire         sum_valid;
   wire [4:0]   sum_tag;
   wire [143:0] sum_group;
 
@@ -230,6 +294,12 @@ module lss_lane #(
     .sum_valid(sum_valid),
     .sum_tag(sum_tag),
     .sum_group(sum_group),
+    .replay_valid(replay_valid),
+    .replay_tag(replay_tag),
+    .replay_value(replay_value),
+    .fill_valid(fill_valid),
+    .fill_tag(fill_tag),
+    .fill_value(fill_value),
     .sc_valid(sc_valid),
     .sc_ready(sc_ready),
     .sc_slot(sc_slot),
