@@ -565,7 +565,9 @@ held taps                        134 registers a lane (two entries of 38 bits,
 partition core with held taps    8,344 um2 of cells (about 58,400 cells) over
                                  0.62, plus 515 um2: 13,973 um2, still inside
                                  the drawn 14,697 um2, which stays; 58.8% of
-                                 the outline less the register files
+                                 the outline less the register files. The
+                                 synthesis (S3) adds 1,401 cells and 174 um2,
+                                 which gives 14,000 um2 and 58.9%
 bank                             two 33.25 x 84 um macros facing across a 10 um
                                  logic column, 76.5 x 84 um
 middle band width                the core's width, 464.4 um: four banks at the
@@ -616,4 +618,8 @@ RTL freeze
 The RTL is frozen at commit ``f2fa597``, the last change to ``rtl/``, with
 99.56% of lines and 99.21% of branches covered at the top and all of both at
 the partition. A later change to the RTL needs a reason from a report, a
-review or a failing test, and names it.
+review or a failing test, and names it. Held taps (``lss_held`` and its
+lines in ``lss_lane`` and ``lss_blend``) were added after the freeze for the
+rate over 66 in the cycle model (cycle model run record, M2). The top's
+runs then cover 99.585% of lines and 99.145% of branches, and still all of
+both at the partition.
