@@ -327,8 +327,8 @@ lane's next sample back in the same way.
 When a fetched tap reaches the blend's first stage (its group sums leave
 the correlation) with a tag equal to the fetch tag of an entry that is not
 filled, that entry takes the tap's e_t >>> 10 at the next edge and is
-filled. A filled entry is never written by a later tap with the same tag,
-because a sample slot is reused after its taps are done.
+filled. A filled entry takes no later tap, even one with the same tag,
+because sample slots and their tags are used again by later samples.
 
 The head of the replay queue enters the blend's first stage in a cycle in
 which its entry is filled and the correlation offers no tap. A returned tap

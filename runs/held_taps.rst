@@ -77,13 +77,33 @@ softmax before. Its slack by ideal clocks and fan-out
 wires, before repair, is -131.7 ps against -185.9 ps before, on the path
 from a lane's chain step to a sample slot's accumulator in both netlists.
 
+Mutants
+=======
+
+The partition's mutant check (U7) catches 28 of 30 over all modules and 18
+of 20 in control logic, against bars of 26 and 14 (U6 caught 29 and 18).
+Two survivors are in ``lss_held``:
+
+.. code-block:: text
+
+   survivor 0 (all): rtl/lss_held.v:64: 'word[n] == alloc_word[9*t +: 9]'
+   stuck at 0 ... in the logic of g_lane[1].u_lane.u_held.alloc_held
+   survivor 12 (all): rtl/lss_held.v:64: g_lane[0].u_lane.u_held.pslot[0]
+   stuck at 1 in 'pslot[n] == alloc_pslot' ...
+
+Both only make a lookup miss, so fewer taps are held and every result stays
+right. They change the rate alone, and the testbench judges the rate only
+against 69 cycles a pixel, which the workload meets without held taps too.
+A run that bounds the workload's rate more tightly would catch them. The
+control survivors are in ``lss_part`` (``ob_word`` and ``free_slot``).
+
 Not run
 =======
 
 The partition was not placed, routed or signed off with held taps, so the
-signed-off layout of R6 is of the RTL before them. Mutants, gate-level
-simulation and the equivalence check of a routed netlist were not run, and
-the top was not synthesized (its RTL is unchanged). No testbench run aims at
+signed-off layout of R6 is of the RTL before them. The top's mutant check,
+gate-level simulation and the equivalence check of a routed netlist were
+not run, and the top was not synthesized (its RTL is unchanged). No testbench run aims at
 a held-tap case alone (a full replay queue, an entry with no free place, a
 reset in the middle of a replay); the runs above reach the unit only
 through the ordinary traffic.
