@@ -6,7 +6,7 @@
   logic [255:0] prev_mem [SLOTS * PREV_WORDS];
   logic [31:0] outside_mem [SLOTS * MAX_PIXELS];
   logic [31:0] regs_mem [SLOTS * REG_WORDS];
-  logic [31:0] info_mem [SLOTS * 3];
+  logic [31:0] info_mem [SLOTS * 4];
   logic [31:0] groups_mem [SLOTS * 2 * MAX_SETS];
 
   string case_name [SLOTS] = '{default: ""};
@@ -14,6 +14,8 @@
   int case_pixels [SLOTS] = '{default: 0};
   int case_sets [SLOTS] = '{default: 1};
   int case_set_pixels [SLOTS] = '{default: 0};
+  int case_first_row [SLOTS] = '{default: 0};
+  int case_off [SLOTS] = '{default: 0};
   logic [31:0] image_base [SLOTS] = '{default: '0};
   logic [31:0] image_stride [SLOTS] = '{default: '0};
 
@@ -51,10 +53,11 @@
         finish_run();
       end
 
-    for (int i = 0; i < 3; i++) info_mem[slot * 3 + i] = UNREAD[31:0];
-    $readmemh({folder, "info.hex"}, info_mem, slot * 3, slot * 3 + 2);
-    pixels = int'(info_mem[slot * 3]);
-    if (info_mem[slot * 3 + 2] === UNREAD[31:0] || pixels < 1 || pixels > MAX_PIXELS) begin
+    for (int i = 0; i < 4; i++) info_mem[slot * 4 + i] = UNREAD[31:0];
+    $readmemh({folder, "info.hex"}, info_mem, slot * 4, slot * 4 + 3);
+    pixels = int'(info_mem[slot * 4]);
+    if (info_mem[slot * 4 + 3] === UNREAD[31:0] || pixels < 1 || pixels > MAX_PIXELS ||
+        info_mem[slot * 4 + 3] > HEIGHT - PREV_ROWS) begin
       fail($sformatf("%sinfo.hex gives %0d pixels", folder, pixels));
       finish_run();
     end
@@ -96,6 +99,8 @@
     case_name[slot] = name;
     case_pixels[slot] = pixels;
     case_set_pixels[slot] = pixels / case_sets[slot];
+    case_first_row[slot] = int'(info_mem[slot * 4 + 3]);
+    case_off[slot] = int'($signed(info_mem[slot * 4 + 1]));
     image_base[slot] = regs_mem[slot * REG_WORDS + 15] & 32'hFFFF_FF00;
     image_stride[slot] = regs_mem[slot * REG_WORDS + 16] & 32'hFFFF_FF00;
     if (image_stride[slot] < WIDTH * 32) begin

@@ -68,8 +68,9 @@
   endfunction
 
   function automatic logic [255:0] prev_word(int slot, int row, int column);
-    if (slot < 0 || row >= PREV_ROWS || column >= WIDTH) return '0;
-    return prev_mem[slot * PREV_WORDS + row * WIDTH + column];
+    if (slot < 0 || row < case_first_row[slot] || row >= case_first_row[slot] + PREV_ROWS || column >= WIDTH)
+      return '0;
+    return prev_mem[slot * PREV_WORDS + (row - case_first_row[slot]) * WIDTH + column];
   endfunction
 
   function automatic void noc_take_ar();
