@@ -17,10 +17,10 @@
   bit feat_tuser_extra [int];
   int feat_beats_sent = 0;
   int feat_frames_sent = 0;
-  int feat_mark_pixel = -1;
+  int feat_mark_beat = -1;
   longint unsigned feat_mark_cycle = 0;
   longint unsigned feat_frame_cycle = 0;
-  int feat_hold_pixel = -1;
+  int feat_hold_beat = -1;
 
   // the frame on the stream: its case, OFF, and the pixels taken whole
   int feat_frame_slot = -1;
@@ -35,7 +35,7 @@
     if (!feat_offered) begin
       pixel = feat_plan.size() > 0 ? feat_plan[0].first - feat_plan[0].origin + feat_index / 5 : -1;
       beat = feat_index % 5;
-      if (feat_plan.size() > 0 && !feat_hold && !(beat == 0 && pixel == feat_hold_pixel) &&
+      if (feat_plan.size() > 0 && !feat_hold && pixel * 5 + beat != feat_hold_beat &&
           !chance(RANDOM_FEAT, feat_gap_percent)) begin
         key = pixel * 5 + beat;
         feat_tdata = feat_mem[feat_plan[0].slot * MAX_PIXELS * 5 + feat_plan[0].origin * 5 + key];
@@ -64,7 +64,7 @@
       feat_offered = 1'b0;
       feat_beats_sent++;
       last_progress = cycle;
-      if (feat_index % 5 == 0 && pixel == feat_mark_pixel) feat_mark_cycle = cycle;
+      if (pixel * 5 + feat_index % 5 == feat_mark_beat) feat_mark_cycle = cycle;
       if (feat_index % 5 == 0 && pixel == 0) begin
         feat_frame_cycle = cycle;
         feat_frames_sent++;

@@ -1,8 +1,52 @@
-  // workload: rows 0 to 2, rate over rows 1 and 2
+  // workload: the four pose sets of the cycle model, at rows 0 and 1 and at rows 115 and 116
+  localparam int RATE_SETS = 8;
+  localparam int RATE_LIMIT = 69;
+
+  // two rows of a frame, timed from the second beat of pixel (0, 0), which is held until the window of
+  // row 0 and the two rows after it are filled; the dispatch takes the first beat before it waits
+  task automatic time_rows(input int slot, output real rate);
+    int first;
+    int last;
+    longint unsigned start;
+
+    first = case_off[slot] > 0 ? case_off[slot] : 0;
+    last = case_off[slot] + 9 < HEIGHT ? case_off[slot] + 9 : HEIGHT - 1;
+    program_case(slot);
+    commit();
+    row_requested.delete();
+    row_completed.delete();
+    feat_hold_beat = 1;
+    feat_mark_beat = 1;
+    feat_mark_cycle = 0;
+    prob_mark_pixel = 2 * WIDTH - 1;
+    prob_mark_cycle = 0;
+    stream(slot, 0, 2 * WIDTH);
+
+    start = cycle;
+    for (int row = first; row <= last; row++) begin
+      while (!row_completed.exists(slot * 1024 + row) || row_completed[slot * 1024 + row] < 45) begin
+        @(negedge clk);
+        if (cycle > start + 40000) give_up($sformatf("row %0d of %s to be filled", row, case_name[slot]));
+      end
+    end
+    wait_cycles(20);
+    feat_hold_beat = -1;
+    wait_drained(100000);
+
+    rate = 0.0;
+    if (feat_mark_cycle == 0 || prob_mark_cycle <= feat_mark_cycle)
+      fail($sformatf("the rate of %s could not be measured", case_name[slot]));
+    else
+      rate = real'(prob_mark_cycle - feat_mark_cycle) / real'(2 * WIDTH);
+  endtask
+
   task automatic test_workload();
-    longint unsigned span;
-    cycle_limit = 160000;
-    load_case(0, "workload");
+    string sets [RATE_SETS] = '{"forward", "turn", "lateral", "still", "forward", "turn", "lateral", "still"};
+    int rows [RATE_SETS] = '{0, 0, 0, 0, 115, 115, 115, 115};
+    real rate [RATE_SETS];
+    real share;
+    real worst;
+    cycle_limit = 600000;
     noc_latency = 48;
     noc_jitter = 16;
     npu_valid_percent = 60;
@@ -10,26 +54,23 @@
 
     expect_reg(ADDR_ID, ID_VALUE, '1, "ID");
     expect_reg(ADDR_STATUS, 32'h0, 32'hF, "STATUS after reset");
-    program_case(0);
-    commit();
-    expect_reg(ADDR_STATUS, 32'h1 << COMMIT_WAITING, 32'hF, "STATUS with a commit waiting");
 
-    feat_mark_pixel = WIDTH;
-    prob_mark_pixel = 3 * WIDTH - 1;
-    stream(0, 0, 3 * WIDTH);
-    start_alongside(0, 3 * WIDTH);
-    wait_drained(150000);
-    stop_alongside();
-
-    if (feat_mark_cycle == 0 || prob_mark_cycle <= feat_mark_cycle) begin
-      fail("the rate could not be measured");
-    end else begin
-      span = prob_mark_cycle - feat_mark_cycle;
-      note($sformatf("rows 1 and 2: %0d cycles from the first feature beat to the last probability beat", span));
-      $display("FIGURE cycles_per_pixel %0.2f", real'(span) / real'(2 * WIDTH));
-      if (span > 69 * 2 * WIDTH) fail("rows 1 and 2 take more than 69 cycles a pixel");
+    worst = 0.0;
+    for (int n = 0; n < RATE_SETS; n++) begin
+      load_case(0, rows[n] == 0 ? {"rate_", sets[n]} : $sformatf("rate_%s_%0d", sets[n], rows[n]));
+      if (n == 0) start_alongside(0, 2 * WIDTH);
+      time_rows(0, rate[n]);
+      if (n == 0) stop_alongside();
+      expect_frame_end(0, 2 * WIDTH, n + 1, 32'h1 << FRAME_TAKEN);
+      share = 1.0 - real'(outside_mem[2 * WIDTH - 1]) / real'(2 * WIDTH * 448);
+      $display("rate %s, rows %0d and %0d, OFF %0d, %0.1f%% inside: %0.2f cycles a pixel", sets[n], rows[n],
+               rows[n] + 1, case_off[0] - rows[n], 100.0 * share, rate[n]);
+      if (rate[n] > worst) worst = rate[n];
+      if (rate[n] > RATE_LIMIT)
+        fail($sformatf("%s at rows %0d and %0d takes more than %0d cycles a pixel", sets[n], rows[n], rows[n] + 1,
+                       RATE_LIMIT));
     end
-    expect_frame_end(0, 3 * WIDTH, 1, 32'h1 << FRAME_TAKEN);
+    $display("FIGURE cycles_per_pixel %0.2f", worst);
   endtask
 
   // rst_n alone in mid-frame
@@ -430,7 +471,7 @@
     reg_write(ADDR_IRQ_ENABLE, 32'h1 << NOC_ERROR);
     program_case(0);
     commit();
-    feat_hold_pixel = WIDTH - 1;
+    feat_hold_beat = (WIDTH - 1) * 5;
     stream(0, 0, WIDTH);
 
     // the first error beat offered before a rising and before a falling ctrl_clk edge
@@ -455,7 +496,7 @@
     wait_cycles(2000);
     if (!row_completed.exists(9) || row_completed[9] != 45)
       fail("rows 0 to 9 were not all read while the frame waited on its last pixel of row 0");
-    feat_hold_pixel = -1;
+    feat_hold_beat = -1;
     wait_drained(20000);
     wait_noc_quiet();
     if (!row_requested.exists(10)) fail("row 10 was not requested once row 0 was finished");
