@@ -161,8 +161,8 @@ each of eight lanes across the middle band, the top grew from 60,539 to
 0.26 ns before. The crossbar went back to one grant a lane, and the script's
 default is ``--accept 1``. The rate of the lateral set, and of forward and
 turn deep in the frame, stays over 66 in the model. It is listed as open in
-signoff/pending. The testbench workload (forward motion, rows 1 and 2)
-measures 59.3 cycles a pixel against the limit of 69.
+signoff/pending. The testbench workload measures the same sets on the RTL
+(below).
 
 The two-grant crossbar was placed again on the floorplan of run C9 (156 um
 crossbar column, long nets on M4 to M7, trial run C10 on commit
@@ -172,6 +172,46 @@ target of -36 ps, where the one-grant crossbar meets setup. At that size the
 top also nears the sign-off command's fit of about 110,000 cells a level on
 this machine. The crossbar stays at one grant a lane, and the rate stays
 open.
+
+Testbench workload
+==================
+
+The testbench's workload run streams the four pose sets as eight frames of
+two rows each: rows 0 and 1, and rows 115 and 116 with the OFF of the tables
+above. The testbench streams only the first rows of a frame, so rows 115 and
+116 run as rows 0 and 1 of a frame whose C_k are moved by 115 B_k and whose
+OFF is 115 higher (114). The warp, the window, the row slots and the banks
+are then those of rows 115 and 116, which the vector generator checks tap
+by tap. Each frame's vectors come from the reference model
+(``tests/cases/rate_*``), and every probability is checked.
+
+The stream holds the second beat of pixel (0, 0) until the NoC model has
+served the window of row 0 and the two rows after it, so the line cache is
+warm. Each set is timed from that beat to the last probability beat of
+pixel (359, 1), over 720 pixels, and the run fails when a set is above 69
+cycles a pixel. The NoC answers after 48 to 64 cycles, the probability sink
+is always ready, and the feature stream has no gaps.
+
+Run B1 on commit ``a76cdb5``, whose RTL is that of the freeze
+(``build/signoff/tb_bench1``, the bench check at four threads):
+
+=========  ==========  ==========  ==========  ==========
+Set        Model,      Testbench,  Model,      Testbench,
+           rows 0-1    rows 0-1    rows 115-6  rows 115-6
+=========  ==========  ==========  ==========  ==========
+forward    60.83       63.50       71.18       **73.44**
+turn       61.22       64.01       70.57       **71.60**
+lateral    72.71       **71.45**   70.00       **72.04**
+still      65.40       66.44       64.85       66.06
+=========  ==========  ==========  ==========  ==========
+
+The RTL misses the limit of 69 on four of the eight frames, and the run
+prints ``FIGURE cycles_per_pixel 73.44``. The model is within 2.8 cycles
+a pixel of the RTL in every frame, lower in seven of the eight, and the
+difference has not been traced. The earlier workload, forward motion at rows 1 and 2 of a
+three-row frame, measured 64.05, because a fifth of its taps fall outside
+the window. The run takes 23 s of the bench's 59 s, over the 40 s that the
+sign-off command aims at.
 
 Commands
 ========
