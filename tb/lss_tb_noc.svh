@@ -30,7 +30,7 @@
   int noc_ar_waiting = 0;
   bit noc_live_last = 1'b0;
   bit noc_live_last2 = 1'b0;
-  int noc_low_edges = 0;
+  int noc_edges = 0;
   bit noc_reset_seen = 1'b0;
   logic noc_last_arvalid = 1'b0;
   logic noc_last_arready = 1'b0;
@@ -149,10 +149,16 @@
     live = noc_rst_n === 1'b1;
 
     // protocol of the read master
-    // the reset reaches the tracker through one port register
-    if (noc_low_edges >= 2 && noc_arvalid !== 1'b0) fail("noc: arvalid is high two edges into noc_rst_n");
+    // the reset reaches the tracker through one port register, so rready and the clearing of arvalid
+    // follow noc_rst_n two edges later, also in the first cycle after it ends
+    if (noc_edges >= 2) begin
+      if (noc_rready !== 1'(noc_live_last2))
+        fail($sformatf("noc: rready is %b, but noc_rst_n was %b two edges before", noc_rready, noc_live_last2));
+      if (!noc_live_last2 && noc_arvalid !== 1'b0)
+        fail(noc_live_last ? "noc: arvalid is high in the first cycle after noc_rst_n"
+                           : "noc: arvalid is high two edges into noc_rst_n");
+    end
     if (live && noc_live_last) begin
-      if (noc_live_last2 && noc_rready !== 1'b1) fail("noc: rready is low two edges out of noc_rst_n");
       if ($isunknown(noc_arvalid)) fail("noc: arvalid is unknown");
       if (noc_last_arvalid && !noc_last_arready &&
           (noc_arvalid !== 1'b1 || noc_araddr !== noc_last_araddr ||
@@ -191,7 +197,7 @@
     end
 
     noc_live_last2 = noc_live_last;
-    noc_low_edges = live ? 0 : noc_low_edges + 1;
+    if (noc_edges < 2) noc_edges++;
     noc_live_last = live;
     noc_last_arvalid = noc_arvalid === 1'b1;
     noc_last_arready = noc_arready;

@@ -63,12 +63,15 @@
     rst_n = 1'b1;
   endtask
 
+  longint unsigned ctrl_release_cycle = 0;
+
   task automatic pulse_ctrl_reset(input int edges);
     ctrl_drive_point();
     ctrl_rst_n = 1'b0;
     repeat (edges) @(posedge ctrl_clk);
     @(negedge clk);
     ctrl_rst_n = 1'b1;
+    ctrl_release_cycle = cycle;
   endtask
 
   // frames

@@ -314,22 +314,61 @@
     reg_write(ADDR_IRQ_ENABLE, 32'h1F);
     stream(0, 0, 24);
     wait_pixels(prob_pixels_done + 6, 40000);
-    pulse_ctrl_reset(8);
+    fork
+      pulse_ctrl_reset(8);
+      begin
+        // a write and a read offered through the reset, and so in its first cycle after
+        logic [31:0] value;
+        wait (ctrl_rst_n === 1'b0);
+        fork
+          reg_write(ADDR_IRQ_ENABLE, 32'h1F);
+          reg_read(ADDR_ID, value);
+        join
+        csr_reads_checked++;
+        if (value !== ID_VALUE) fail($sformatf("ID reads 0x%08h in the first cycle after ctrl_rst_n", value));
+        if (csr_ar_cycle <= ctrl_release_cycle || csr_aw_cycle <= ctrl_release_cycle)
+          fail("a request was taken while ctrl_rst_n was low");
+      end
+    join
+    expect_reg(ADDR_IRQ_ENABLE, 32'h1F, 32'h1F, "IRQ_ENABLE written in the first cycle after ctrl_rst_n");
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
     check_reset_values("after ctrl_rst_n at its minimum");
     wait_drained(20000);
     frames++;
     expect_frame_end(0, 24, frames, 32'h0);
 
-    // noc_rst_n alone in a refill
-    program_case(0);
-    commit();
-    stream(0, 0, 16);
-    while (!(noc_bursts.size() > 0 && noc_bursts[0].column > 0)) @(negedge clk);
-    noc_reset_request = 2;
-    wait_drained(20000);
-    frames++;
-    expect_frame_end(0, 16, frames, 32'h1 << FRAME_TAKEN);
-    reg_write(ADDR_IRQ_STATUS, 32'h1F);
+    // noc_rst_n alone in a refill, once with beats owed and once with an AR waiting, and arready high
+    // in the first cycle after it
+    for (int cut = 0; cut < 2; cut++) begin
+      int rereads;
+      longint unsigned start;
+      rereads = noc_rereads;
+      program_case(0);
+      commit();
+      stream(0, 0, 16);
+      start = cycle;
+      while (!(noc_bursts.size() > 0 && noc_bursts[0].column > 0)) begin
+        @(negedge clk);
+        if (cycle > start + 20000) give_up("a row in mid-refill");
+      end
+      if (cut == 1) begin
+        noc_ar_hold = 1'b1;
+        while (noc_arvalid !== 1'b1) begin
+          @(negedge clk);
+          if (cycle > start + 20000) give_up("an AR to hold");
+        end
+      end
+      noc_reset_request = 2;
+      wait (noc_rst_n === 1'b0);
+      noc_ar_hold = 1'b0;
+      wait (noc_rst_n === 1'b1);
+      if (noc_arready !== 1'b1) fail("the NoC model did not offer arready in the first cycle after noc_rst_n");
+      wait_drained(20000);
+      frames++;
+      expect_frame_end(0, 16, frames, 32'h1 << FRAME_TAKEN);
+      if (noc_rereads == rereads) fail("no row cut by noc_rst_n at its minimum was read again");
+      reg_write(ADDR_IRQ_STATUS, 32'h1F);
+    end
 
     // npu_w_rst_n and prob_rst_n alone
     program_case(0);
