@@ -107,6 +107,17 @@ CASES = [
     Case("weights", None, None, 1, 19, 1, 0x10000000, off=-6, feature_scale=64, pixels=16,
          pose=plane_pose((1.0, 0.0, 0.3, 8.0), (0.0, 0.0, 0.5, 0.0)),
          group_sets=[[digit_weight((k + n) % 8) for n in range(8)] for k in range(8)]),
+    # every pixel and every bin from bin 2 on reads the same four taps, so a lane holds taps through
+    # whole pixels, and consecutive pixels, rows and frames (held then held_b) ask for the same words
+    # with other features
+    Case("held", None, None, 2, 30, 1, 0x10000000, off=-3, feature_scale=64,
+         pose=plane_pose((0.0, 0.0, 100.3, 2.0), (0.0, 0.0, 3.4, 0.0))),
+    Case("held_b", None, None, 1, 31, 1, 0x10000000, off=-3, feature_scale=64,
+         pose=plane_pose((0.0, 0.0, 100.3, 2.0), (0.0, 0.0, 3.4, 0.0))),
+    # lane 0 fetches rows 3 and 4 for bin 0, and its taps of bin 2 fall on rows 13 and 14, outside the
+    # window but in the same slots, banks and words
+    Case("alias", None, None, 1, 32, 1, 0x10000000, off=0, feature_scale=64,
+         pose=plane_pose((1.0, 0.0, 0.5, 0.0), (0.0, 0.0, 18.5, -15.0))),
 ] + [rate_case(name, row, off, 20 + n) for n, (name, row, off, _) in enumerate(RATE_SETS)]
 
 

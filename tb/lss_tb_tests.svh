@@ -2,6 +2,9 @@
   localparam int RATE_SETS = 8;
   localparam int RATE_LIMIT = 69;
 
+  // the held case puts every tap on four banks, so fetching them all takes at least 112 cycles a pixel
+  localparam int HELD_LIMIT = 112;
+
   // two rows of a frame, timed from the second beat of pixel (0, 0), which is held until the window of
   // row 0 and the two rows after it are filled; the dispatch takes the first beat before it waits
   task automatic time_rows(input int slot, output real rate);
@@ -78,7 +81,7 @@
     int held_bursts;
     int sent;
     longint unsigned start;
-    cycle_limit = 150000;
+    cycle_limit = 200000;
     load_case(0, "workload");
     load_case(1, "turn");
     noc_latency = 160;
@@ -143,6 +146,23 @@
     commit();
     wait_drained(60000);
     expect_frame_end(1, 180, 1, 32'h1 << FRAME_TAKEN);
+
+    // rst_n while every lane holds taps, then the same words from pixel (0, 0) with a new commit,
+    // at two points so that the pixel in work has each pixel slot
+    load_case(2, "held");
+    for (int cut = 0; cut < 2; cut++) begin
+      program_case(2);
+      commit();
+      stream(2, 0, WIDTH);
+      wait_pixels(prob_pixels_done + 9 + cut * 4, 60000);
+      wait_cycles(pick(RANDOM_TEST, 0, 40));
+      pulse_core_reset(16, cut);
+      prob_flush();
+      feat_abort(0);
+      wait_drained(10000);
+      run_frame(2, 90);
+      expect_frame_end(2, 90, 1, 32'h1 << FRAME_TAKEN);
+    end
   endtask
 
   // ctrl_rst_n alone in mid-frame
@@ -557,7 +577,7 @@
 
   // frames back to back from two images, writes during a frame, a late commit
   task automatic test_frames();
-    cycle_limit = 150000;
+    cycle_limit = 300000;
     load_case(0, "workload");
     load_case(1, "frame_b");
     load_case(2, "turn");
@@ -612,12 +632,26 @@
       wait_drained(40000);
       expect_frame_end(0, (set + 1) * case_set_pixels[0], 4 + set, 32'h1 << FRAME_TAKEN);
     end
+
+    // held taps through pixels and rows, then a frame on the same words with other features
+    begin
+      real rate;
+      load_case(1, "held");
+      load_case(2, "held_b");
+      time_rows(1, rate);
+      note($sformatf("held: %0.2f cycles a pixel over rows 0 and 1", rate));
+      if (rate >= HELD_LIMIT)
+        fail($sformatf("held takes %0.2f cycles a pixel, which needs every tap fetched", rate));
+      expect_frame_end(1, 2 * WIDTH, 12, 32'h1 << FRAME_TAKEN);
+      run_frame(2, WIDTH);
+      expect_frame_end(2, WIDTH, 13, 32'h1 << FRAME_TAKEN);
+    end
   endtask
 
   // taps outside the window and the image
   task automatic test_outside();
     int pixels;
-    cycle_limit = 120000;
+    cycle_limit = 160000;
     load_case(0, "outside");
     pixels = case_pixels[0] < WIDTH ? case_pixels[0] : WIDTH;
     power_on(1'b0);
@@ -633,6 +667,11 @@
     // the count starts again with the next frame
     run_frame(0, 16);
     expect_frame_end(0, 16, 2, 32'h1 << FRAME_TAKEN);
+
+    // taps outside the window on the words that the lane holds
+    load_case(1, "alias");
+    run_frame(1, WIDTH);
+    expect_frame_end(1, WIDTH, 3, 32'h1 << FRAME_TAKEN);
   endtask
 
   // registers, commits and interrupts
