@@ -22,6 +22,15 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# the partition alone, where its tap requests are counted against the held-tap
+# lookup, which the top's ports do not show
+[[extra_bench]]
+top = "lss_part_tb"
+files = ["tb/lss_part_tb.sv"]
+inc = ["tb", "rtl"]
+plusargs = ["+case=held +part=0", "+case=held +part=3"]
+timescale = "1ns/1ps"
+
 # the line cache of the top, for the top's testbench that tests the partition
 [[macro]]
 name = "fakeram7_256x256"
