@@ -30,22 +30,9 @@
   },
   "more_resets": [],
   "bench": {
-    "top": "cody_lss_tb",
+    "top": "lss_part_tb",
     "files": [
-      "rtl/lss_sync.v",
-      "rtl/lss_sram_256x256.v",
-      "rtl/lss_bank.v",
-      "rtl/lss_bank_arbiter.v",
-      "rtl/lss_req_queue.v",
-      "rtl/lss_xbar.v",
-      "rtl/lss_tap_station.v",
-      "rtl/lss_station.v",
-      "rtl/lss_csr.v",
-      "rtl/lss_dispatch.v",
-      "rtl/lss_refill.v",
-      "rtl/lss_collect.v",
-      "rtl/cody_lss.v",
-      "tb/cody_lss_tb.sv"
+      "tb/lss_part_tb.sv"
     ],
     "inc": [
       "tb",
@@ -55,20 +42,15 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_ctrl",
-      "+test=reset_noc",
-      "+test=reset_npu_prob",
-      "+test=reset_min",
       "+test=stress",
       "+test=frames",
       "+test=outside",
-      "+test=commit",
-      "+test=errors",
-      "+test=refill"
+      "+test=crowd",
+      "+test=order",
+      "+test=rows",
+      "+test=reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -22,11 +22,6 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
-# the line cache of the top, for the top's testbench that tests the partition
-[[macro]]
-name = "fakeram7_256x256"
-model = ["tb/models/fakeram7_256x256.v"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
