@@ -73,6 +73,13 @@ CASES = [
     # still read
     Case("crowd", None, None, 4, 18, 1, 0x10000000, off=0, feature_scale=64,
          pose=plane_pose((0.0, 2.0, 0.6, 4.75), (0.0, 1.0, 0.5, 0.0))),
+    # partition 0 carries the most taps, so it falls behind and finishes every row last. A term of
+    # 2^29 in x wraps v far out of the window for all bins but those with (d + 1) * x a multiple of
+    # 8: every bin of x = 0 mod 8, the odd bins of x = 4 mod 8, a quarter of x = 2 mod 4 and an
+    # eighth of odd x. The taps left read columns 2 to 7 of rows y and y + 1, which the first burst
+    # of row y + 10 rewrites
+    Case("lag", None, None, 2, 20, 1, 0x10000000, off=0, feature_scale=64,
+         pose=[0, 0, 5 * 2 ** 15, 4 * 2 ** 16, 2 ** 29, 2 ** 16, 2 ** 15, 0, 0, 0, 2 ** 16, 0]),
     # eight frames of 16 pixels that differ in the group weights alone; each group takes each
     # weight of digit_weight once, so every digit of every group sees every pattern
     Case("weights", None, None, 1, 19, 1, 0x10000000, off=-6, feature_scale=64, pixels=16,
