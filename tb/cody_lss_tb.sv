@@ -127,6 +127,7 @@ module cody_lss_tb;
   `include "lss_tb_npu.svh"
   `include "lss_tb_steps.svh"
   `include "lss_tb_tests.svh"
+  `include "lss_tb_rows.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));

@@ -473,6 +473,7 @@
     noc_latency = 4;
     run_frame(2, 4 * WIDTH);
     expect_frame_end(2, 4 * WIDTH, 3, 32'h1 << FRAME_TAKEN);
+    frame_rows_lag(0, 4);
   endtask
 
   // frames back to back from two images, writes during a frame, a late commit
