@@ -208,7 +208,12 @@ The refill reads row r of the previous frame at PREV_BASE + r * PREV_STRIDE
 as 45 bursts of eight 256-bit beats (ARLEN 7, ARSIZE 5, INCR), with at most
 four bursts outstanding. PREV_BASE and PREV_STRIDE are multiples of 256, so a
 burst never crosses a 4 KB boundary. Beat c of a row is pixel (c, r). A refill
-write takes one bank cycle a beat and wins the bank's arbitration.
+write takes one bank cycle a beat and wins the bank's arbitration. The read
+channel (handshake, data and response) is registered at the north edge before
+the fill pointers see a beat, because the port's budget (320 ps) leaves too
+little of the cycle for their enables across the refill. A beat therefore
+reaches its bank one cycle after the handshake, and NOC_ERROR is set one
+cycle later than the response.
 
 Bank access pipeline
 ====================

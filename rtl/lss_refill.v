@@ -116,7 +116,18 @@ module lss_refill (
   reg  [2:0]  beat_count;
   reg         discard;
 
-  wire beat = noc_rvalid && noc_rready;
+  // The read channel is registered at the port, because its 320 ps budget
+  // leaves too little of the cycle for the fill pointers' enables.
+  reg         beat;
+  reg [255:0] beat_data;
+  reg [1:0]   beat_resp;
+
+  always @(posedge clk) begin
+    beat <= noc_rvalid && noc_rready;
+    beat_data <= noc_rdata;
+    beat_resp <= noc_rresp;
+  end
+
   wire burst_end = beat && (beat_count == 3'd7);
   wire ar_taken = noc_arvalid && noc_arready;
   wire none_owed = !noc_arvalid && (owed_bursts == 3'd0);
@@ -242,7 +253,7 @@ module lss_refill (
   always @(posedge clk) begin
     fill_bank <= {fill_row[0], fill_col[1:0]};
     fill_word <= slot_base + {2'b00, fill_col[8:2]};
-    fill_data <= noc_rdata;
+    fill_data <= beat_data;
   end
 
   // slot table
@@ -343,7 +354,7 @@ module lss_refill (
       if (error_flip)
         noc_error <= ~noc_error;
       error_hold <= error_flip;
-      error_pending <= (error_pending && !error_flip) || (beat && (noc_rresp != 2'b00));
+      error_pending <= (error_pending && !error_flip) || (beat && (beat_resp != 2'b00));
     end
   end
 
