@@ -20,6 +20,7 @@ M1     model     cycle model, four sets      n/a       n/a       n/a        n/a 
 M2     model     held taps, three candidates n/a       n/a       n/a        n/a       n/a     n/a        cycle model
 S3     lss_part  synthesis, held taps        +5        n/a       n/a        n/a       n/a     58,551     held taps
 U7     lss_part  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        held taps
+U8     cody_lss  mutants, 27 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        held taps
 S1     lss_part  synthesis, L = 2 and L = 1  -14       n/a       n/a        n/a       n/a     60,055     trial synthesis
 S2     cody_lss  synthesis                   0         n/a       n/a        n/a       n/a     60,539     trial synthesis
 P1     lss_part  placement                   0         0         -8.7       n/a       n/a     61,652     partition placement

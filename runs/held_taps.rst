@@ -97,13 +97,21 @@ against 69 cycles a pixel, which the workload meets without held taps too.
 A run that bounds the workload's rate more tightly would catch them. The
 control survivors are in ``lss_part`` (``ob_word`` and ``free_slot``).
 
+The top's mutant check (U8) catches 27 of 30 and 20 of 20 (U5 caught 28
+and 19). Its one survivor in ``lss_held`` sets ``alloc_inside[t] &&
+valid[n]`` to 1 where only the entry number of a held tap is formed. A later
+entry that matches overrides that number, and a tap that is not held never
+uses it, so the mutant should change nothing. The check did not prove that
+within its time, and no separate proof was run. The other two survivors
+are in the bank arbiter and the score buffer's read enable.
+
 Not run
 =======
 
 The partition was not placed, routed or signed off with held taps, so the
-signed-off layout of R6 is of the RTL before them. The top's mutant check,
-gate-level simulation and the equivalence check of a routed netlist were
-not run, and the top was not synthesized (its RTL is unchanged). No testbench run aims at
-a held-tap case alone (a full replay queue, an entry with no free place, a
-reset in the middle of a replay); the runs above reach the unit only
-through the ordinary traffic.
+signed-off layout of R6 is of the RTL before them. Gate-level simulation and
+the equivalence check of a routed netlist were not run, and the top was not
+synthesized (its RTL is unchanged). No testbench run aims at a held-tap case
+alone (a full replay queue, an entry with no free place, a reset in the
+middle of a replay); the runs above reach the unit only through the ordinary
+traffic.
