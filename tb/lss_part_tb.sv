@@ -125,7 +125,7 @@ module lss_part_tb;
   logic [255:0] prev_mem [SLOTS * PREV_WORDS];
   logic [31:0] outside_mem [SLOTS * MAX_PIXELS];
   logic [31:0] regs_mem [SLOTS * REG_WORDS];
-  logic [31:0] info_mem [SLOTS * 3];
+  logic [31:0] info_mem [SLOTS * 4];
   logic [31:0] groups_mem [SLOTS * 2 * MAX_SETS];
 
   string case_name [SLOTS] = '{default: ""};
@@ -155,10 +155,11 @@ module lss_part_tb;
         finish_run();
       end
 
-    for (int i = 0; i < 3; i++) info_mem[slot * 3 + i] = UNREAD[31:0];
-    $readmemh({folder, "info.hex"}, info_mem, slot * 3, slot * 3 + 2);
-    pixels = int'(info_mem[slot * 3]);
-    if (info_mem[slot * 3 + 2] === UNREAD[31:0] || pixels < 1 || pixels > MAX_PIXELS) begin
+    for (int i = 0; i < 4; i++) info_mem[slot * 4 + i] = UNREAD[31:0];
+    $readmemh({folder, "info.hex"}, info_mem, slot * 4, slot * 4 + 3);
+    pixels = int'(info_mem[slot * 4]);
+    // the tap server holds the image from row 0
+    if (info_mem[slot * 4 + 3] !== 32'd0 || pixels < 1 || pixels > MAX_PIXELS) begin
       fail($sformatf("%sinfo.hex gives %0d pixels", folder, pixels));
       finish_run();
     end
