@@ -17,7 +17,7 @@ Each record names its commit.
 Run    Level     Stage reached               WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells      Record
 =====  ========  ==========================  ========  ========  =========  ========  ======  =========  ========================
 M1     model     cycle model, four sets      n/a       n/a       n/a        n/a       n/a     n/a        cycle model
-M2     model     held taps, 3 candidates    n/a       n/a       n/a        n/a       n/a     n/a        cycle model
+M2     model     held taps, 3 candidates     n/a       n/a       n/a        n/a       n/a     n/a        cycle model
 S3     lss_part  synthesis, held taps        +5        n/a       n/a        n/a       n/a     58,551     held taps
 U7     lss_part  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        held taps
 B1     cody_lss  testbench, four pose sets   n/a       n/a       n/a        n/a       n/a     n/a        cycle model
