@@ -52,7 +52,7 @@ R6     lss_part  signed off (SIGNOFF PASS)   +13.8     0         +3.1       0   
 T1     cody_lss  route, first trial          -127      -23.9     -9.5       32        75,083  n/a        top route
 T2     cody_lss  route, room for router      -222      -25.5     -11.1      162       42      n/a        top route
 T3     cody_lss  routed, committed flow      -169      -36.9     -2.4       3,507     2,938   151,448    top route
-T4     cody_lss  memory leaves, clock balance -77.0     -4.315    -7.4       102       42      n/a        top route
+T4     cody_lss  memory leaves, clk balance  -77.0     -4.315    -7.4       102       42      n/a        top route
 T5     cody_lss  no hold repair at GR        -48.0     -0.55     -14.3      78        9,467   n/a        top route
 T6     cody_lss  T5 and new M8/M9 straps     n/a       n/a       n/a        121       16,343  n/a        top route
 T7     cody_lss  new straps, density 0.65    n/a       n/a       n/a        157       12,200  n/a        top route
