@@ -1,8 +1,52 @@
-  // workload: rows 0 to 2, rate over rows 1 and 2
+  // workload: the four pose sets of the cycle model, at rows 0 and 1 and at rows 115 and 116
+  localparam int RATE_SETS = 8;
+  localparam int RATE_LIMIT = 69;
+
+  // two rows of a frame, timed from the second beat of pixel (0, 0), which is held until the window of
+  // row 0 and the two rows after it are filled; the dispatch takes the first beat before it waits
+  task automatic time_rows(input int slot, output real rate);
+    int first;
+    int last;
+    longint unsigned start;
+
+    first = case_off[slot] > 0 ? case_off[slot] : 0;
+    last = case_off[slot] + 9 < HEIGHT ? case_off[slot] + 9 : HEIGHT - 1;
+    program_case(slot);
+    commit();
+    row_requested.delete();
+    row_completed.delete();
+    feat_hold_beat = 1;
+    feat_mark_beat = 1;
+    feat_mark_cycle = 0;
+    prob_mark_pixel = 2 * WIDTH - 1;
+    prob_mark_cycle = 0;
+    stream(slot, 0, 2 * WIDTH);
+
+    start = cycle;
+    for (int row = first; row <= last; row++) begin
+      while (!row_completed.exists(slot * 1024 + row) || row_completed[slot * 1024 + row] < 45) begin
+        @(negedge clk);
+        if (cycle > start + 40000) give_up($sformatf("row %0d of %s to be filled", row, case_name[slot]));
+      end
+    end
+    wait_cycles(20);
+    feat_hold_beat = -1;
+    wait_drained(100000);
+
+    rate = 0.0;
+    if (feat_mark_cycle == 0 || prob_mark_cycle <= feat_mark_cycle)
+      fail($sformatf("the rate of %s could not be measured", case_name[slot]));
+    else
+      rate = real'(prob_mark_cycle - feat_mark_cycle) / real'(2 * WIDTH);
+  endtask
+
   task automatic test_workload();
-    longint unsigned span;
-    cycle_limit = 160000;
-    load_case(0, "workload");
+    string sets [RATE_SETS] = '{"forward", "turn", "lateral", "still", "forward", "turn", "lateral", "still"};
+    int rows [RATE_SETS] = '{0, 0, 0, 0, 115, 115, 115, 115};
+    real rate [RATE_SETS];
+    real share;
+    real worst;
+    cycle_limit = 600000;
     noc_latency = 48;
     noc_jitter = 16;
     npu_valid_percent = 60;
@@ -10,26 +54,23 @@
 
     expect_reg(ADDR_ID, ID_VALUE, '1, "ID");
     expect_reg(ADDR_STATUS, 32'h0, 32'hF, "STATUS after reset");
-    program_case(0);
-    commit();
-    expect_reg(ADDR_STATUS, 32'h1 << COMMIT_WAITING, 32'hF, "STATUS with a commit waiting");
 
-    feat_mark_pixel = WIDTH;
-    prob_mark_pixel = 3 * WIDTH - 1;
-    stream(0, 0, 3 * WIDTH);
-    start_alongside(0, 3 * WIDTH);
-    wait_drained(150000);
-    stop_alongside();
-
-    if (feat_mark_cycle == 0 || prob_mark_cycle <= feat_mark_cycle) begin
-      fail("the rate could not be measured");
-    end else begin
-      span = prob_mark_cycle - feat_mark_cycle;
-      note($sformatf("rows 1 and 2: %0d cycles from the first feature beat to the last probability beat", span));
-      $display("FIGURE cycles_per_pixel %0.2f", real'(span) / real'(2 * WIDTH));
-      if (span > 69 * 2 * WIDTH) fail("rows 1 and 2 take more than 69 cycles a pixel");
+    worst = 0.0;
+    for (int n = 0; n < RATE_SETS; n++) begin
+      load_case(0, rows[n] == 0 ? {"rate_", sets[n]} : $sformatf("rate_%s_%0d", sets[n], rows[n]));
+      if (n == 0) start_alongside(0, 2 * WIDTH);
+      time_rows(0, rate[n]);
+      if (n == 0) stop_alongside();
+      expect_frame_end(0, 2 * WIDTH, n + 1, 32'h1 << FRAME_TAKEN);
+      share = 1.0 - real'(outside_mem[2 * WIDTH - 1]) / real'(2 * WIDTH * 448);
+      $display("rate %s, rows %0d and %0d, OFF %0d, %0.1f%% inside: %0.2f cycles a pixel", sets[n], rows[n],
+               rows[n] + 1, case_off[0] - rows[n], 100.0 * share, rate[n]);
+      if (rate[n] > worst) worst = rate[n];
+      if (rate[n] > RATE_LIMIT)
+        fail($sformatf("%s at rows %0d and %0d takes more than %0d cycles a pixel", sets[n], rows[n], rows[n] + 1,
+                       RATE_LIMIT));
     end
-    expect_frame_end(0, 3 * WIDTH, 1, 32'h1 << FRAME_TAKEN);
+    $display("FIGURE cycles_per_pixel %0.2f", worst);
   endtask
 
   // rst_n alone in mid-frame
@@ -37,7 +78,7 @@
     int held_bursts;
     int sent;
     longint unsigned start;
-    cycle_limit = 150000;
+    cycle_limit = 200000;
     load_case(0, "workload");
     load_case(1, "turn");
     noc_latency = 160;
@@ -102,6 +143,23 @@
     commit();
     wait_drained(60000);
     expect_frame_end(1, 180, 1, 32'h1 << FRAME_TAKEN);
+
+    // rst_n while every lane holds taps, then the same words from pixel (0, 0) with a new commit,
+    // at two points so that the pixel in work has each pixel slot
+    load_case(2, "held");
+    for (int cut = 0; cut < 2; cut++) begin
+      program_case(2);
+      commit();
+      stream(2, 0, WIDTH);
+      wait_pixels(prob_pixels_done + 9 + cut * 4, 60000);
+      wait_cycles(pick(RANDOM_TEST, 0, 40));
+      pulse_core_reset(16, cut);
+      prob_flush();
+      feat_abort(0);
+      wait_drained(10000);
+      run_frame(2, 90);
+      expect_frame_end(2, 90, 1, 32'h1 << FRAME_TAKEN);
+    end
   endtask
 
   // ctrl_rst_n alone in mid-frame
@@ -273,22 +331,61 @@
     reg_write(ADDR_IRQ_ENABLE, 32'h1F);
     stream(0, 0, 24);
     wait_pixels(prob_pixels_done + 6, 40000);
-    pulse_ctrl_reset(8);
+    fork
+      pulse_ctrl_reset(8);
+      begin
+        // a write and a read offered through the reset, and so in its first cycle after
+        logic [31:0] value;
+        wait (ctrl_rst_n === 1'b0);
+        fork
+          reg_write(ADDR_IRQ_ENABLE, 32'h1F);
+          reg_read(ADDR_ID, value);
+        join
+        csr_reads_checked++;
+        if (value !== ID_VALUE) fail($sformatf("ID reads 0x%08h in the first cycle after ctrl_rst_n", value));
+        if (csr_ar_cycle <= ctrl_release_cycle || csr_aw_cycle <= ctrl_release_cycle)
+          fail("a request was taken while ctrl_rst_n was low");
+      end
+    join
+    expect_reg(ADDR_IRQ_ENABLE, 32'h1F, 32'h1F, "IRQ_ENABLE written in the first cycle after ctrl_rst_n");
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
     check_reset_values("after ctrl_rst_n at its minimum");
     wait_drained(20000);
     frames++;
     expect_frame_end(0, 24, frames, 32'h0);
 
-    // noc_rst_n alone in a refill
-    program_case(0);
-    commit();
-    stream(0, 0, 16);
-    while (!(noc_bursts.size() > 0 && noc_bursts[0].column > 0)) @(negedge clk);
-    noc_reset_request = 2;
-    wait_drained(20000);
-    frames++;
-    expect_frame_end(0, 16, frames, 32'h1 << FRAME_TAKEN);
-    reg_write(ADDR_IRQ_STATUS, 32'h1F);
+    // noc_rst_n alone in a refill, once with beats owed and once with an AR waiting, and arready high
+    // in the first cycle after it
+    for (int cut = 0; cut < 2; cut++) begin
+      int rereads;
+      longint unsigned start;
+      rereads = noc_rereads;
+      program_case(0);
+      commit();
+      stream(0, 0, 16);
+      start = cycle;
+      while (!(noc_bursts.size() > 0 && noc_bursts[0].column > 0)) begin
+        @(negedge clk);
+        if (cycle > start + 20000) give_up("a row in mid-refill");
+      end
+      if (cut == 1) begin
+        noc_ar_hold = 1'b1;
+        while (noc_arvalid !== 1'b1) begin
+          @(negedge clk);
+          if (cycle > start + 20000) give_up("an AR to hold");
+        end
+      end
+      noc_reset_request = 2;
+      wait (noc_rst_n === 1'b0);
+      noc_ar_hold = 1'b0;
+      wait (noc_rst_n === 1'b1);
+      if (noc_arready !== 1'b1) fail("the NoC model did not offer arready in the first cycle after noc_rst_n");
+      wait_drained(20000);
+      frames++;
+      expect_frame_end(0, 16, frames, 32'h1 << FRAME_TAKEN);
+      if (noc_rereads == rereads) fail("no row cut by noc_rst_n at its minimum was read again");
+      reg_write(ADDR_IRQ_STATUS, 32'h1F);
+    end
 
     // npu_w_rst_n and prob_rst_n alone
     program_case(0);
@@ -430,7 +527,7 @@
     reg_write(ADDR_IRQ_ENABLE, 32'h1 << NOC_ERROR);
     program_case(0);
     commit();
-    feat_hold_pixel = WIDTH - 1;
+    feat_hold_beat = (WIDTH - 1) * 5;
     stream(0, 0, WIDTH);
 
     // the first error beat offered before a rising and before a falling ctrl_clk edge
@@ -455,7 +552,7 @@
     wait_cycles(2000);
     if (!row_completed.exists(9) || row_completed[9] != 45)
       fail("rows 0 to 9 were not all read while the frame waited on its last pixel of row 0");
-    feat_hold_pixel = -1;
+    feat_hold_beat = -1;
     wait_drained(20000);
     wait_noc_quiet();
     if (!row_requested.exists(10)) fail("row 10 was not requested once row 0 was finished");
@@ -473,11 +570,12 @@
     noc_latency = 4;
     run_frame(2, 4 * WIDTH);
     expect_frame_end(2, 4 * WIDTH, 3, 32'h1 << FRAME_TAKEN);
+    frame_rows_lag(0, 4);
   endtask
 
   // frames back to back from two images, writes during a frame, a late commit
   task automatic test_frames();
-    cycle_limit = 150000;
+    cycle_limit = 300000;
     load_case(0, "workload");
     load_case(1, "frame_b");
     load_case(2, "turn");
@@ -532,12 +630,24 @@
       wait_drained(40000);
       expect_frame_end(0, (set + 1) * case_set_pixels[0], 4 + set, 32'h1 << FRAME_TAKEN);
     end
+
+    // held taps through pixels and rows, then a frame on the same words with other features
+    begin
+      real rate;
+      load_case(1, "held");
+      load_case(2, "held_b");
+      time_rows(1, rate);
+      note($sformatf("held: %0.2f cycles a pixel over rows 0 and 1", rate));
+      expect_frame_end(1, 2 * WIDTH, 12, 32'h1 << FRAME_TAKEN);
+      run_frame(2, WIDTH);
+      expect_frame_end(2, WIDTH, 13, 32'h1 << FRAME_TAKEN);
+    end
   endtask
 
   // taps outside the window and the image
   task automatic test_outside();
     int pixels;
-    cycle_limit = 120000;
+    cycle_limit = 160000;
     load_case(0, "outside");
     pixels = case_pixels[0] < WIDTH ? case_pixels[0] : WIDTH;
     power_on(1'b0);
@@ -553,6 +663,11 @@
     // the count starts again with the next frame
     run_frame(0, 16);
     expect_frame_end(0, 16, 2, 32'h1 << FRAME_TAKEN);
+
+    // taps outside the window on the words that the lane holds
+    load_case(1, "alias");
+    run_frame(1, WIDTH);
+    expect_frame_end(1, WIDTH, 3, 32'h1 << FRAME_TAKEN);
   endtask
 
   // registers, commits and interrupts
