@@ -34,6 +34,13 @@ and 870 branches (98.8%), in run ``build/signoff/tests_cov0``. The refill
 run's frame of the case ``above`` added the four places that need a
 negative OFF.
 
+Since run V3 the partition has a testbench of its own, which drives its
+ports directly (mutants run record). Its eight runs cover 934 of 934 lines
+and 596 of 596 branches of the partition (commit ``9eeaacf``,
+``build/signoff/pb_gates``). The frame of case ``outside`` takes pixels of
+both signs, since the positive saturation of the blend was left out while
+the run took odd columns alone.
+
 By module
 =========
 

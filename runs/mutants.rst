@@ -2,8 +2,9 @@
 Mutants
 =======
 
-The sign-off command's mutant check runs on each level with the top's
-testbench (the partition is tested where it stands). It draws 30 mutants
+The sign-off command's mutant check runs on each level, the top with its
+testbench and the partition with its own since U8 (up to U7 the partition
+was tested where it stands, by the top's testbench). It draws 30 mutants
 over all modules and 20 more in control logic, and needs 26 of 30 and 14 of
 20 caught. The draw depends on the RTL text alone, so U1 and U2 judged the
 same 50 mutants; the reset changes of the four-state check drew anew for U3.
@@ -249,3 +250,131 @@ the next pixel's 56 samples each, so that never happens. The runs differ
 from the unmutated ones in timing alone.
 
 The top's three survivors are those of U3, with the reasons given there.
+
+The partition's own testbench (U7, U8)
+======================================
+
+The partition now has a testbench of its own, ``tb/lss_part_tb.sv``, which
+drives the ``lss_part`` ports directly and is the partition's bench in its
+design description. It sends the pixels of the vector cases as the top
+would (header, four feature words, fourteen logit words, within the pixel
+credits), answers tap requests from the case's previous-frame rows, and
+takes output words within 16 credits. Every output word is compared with the
+reference model's probabilities, and ``out_last`` must be set on word 13
+alone. The tap side stands in for the crossbar and the line cache. It grants
+one of a lane's four oldest entries at a time, so taps return out of order,
+and it checks the request credits and that every request falls in the
+window of a pixel in the partition. Further checks cover ``pix_free``, which
+must free pixels in load order and never while a tap of the oldest pixel is
+held, and ``sts_row_done``, which must pulse within two cycles of the free of
+each pixel at x = 356 to 359 and never otherwise. The sum of ``sts_outside``
+must match the model's count once the partition is empty.
+
+======================  ==============================================================
+Run                     What it does
+======================  ==============================================================
+``test=workload``       rows 0 to 2 of ``workload``, every fourth pixel, fixed tap
+                        latency; the rate figure
+``test=stress``         pixel gaps, grants at 60%, tap latency 5 to 60 cycles, the
+                        output held and drained at 40%, junk on idle inputs
+``test=frames``         ``turn``, ``lateral`` and ``frame_b``, then the eight weight
+                        sets of ``weights``, with the registers written between frames
+``test=outside``        ``outside`` (both signs of saturation), and ``above`` with an
+                        OFF of -8 over rows 0 and 1
+``test=crowd``          ``crowd`` over rows 0 to 3 with tap latency 20 to 90 cycles,
+                        so that every sample slot of a lane is taken
+``test=order``          one tap of the oldest pixel held for 1,200 cycles while the
+                        next pixel finishes, four times
+``test=rows``           columns 348 to 359 of rows 0 to 2, so x = 356 to 359 each
+                        end a row
+``test=reset``          ``rst_n`` three times in mid-frame with taps and words in
+                        flight, then a clean frame
+======================  ==============================================================
+
+The eight runs take 4.0 s of simulation in the bench check, and the
+workload gives 225.2 cycles for each of the partition's pixels, 56.29 as the
+figure, which is a quarter of it for four partitions. The same run
+(``build/signoff/pb_gates``, commit ``9eeaacf``) passes gate-level
+simulation on the synthesized netlist and on the routed netlist of the
+partition's signed-off layout, from three random starts and from all ones.
+Every check of the testbench was seen to fail on a changed copy of the RTL:
+the output and request credits, the window of the tap requests, ``out_last``,
+the order of ``pix_free``, the count of ``sts_outside``, ``sts_row_done`` (a
+wrong column limit and a flag stuck at zero) and the probabilities.
+
+U7 repeated the partition's check with the top's testbench on commit
+``68f5dae`` at two threads in 14 minutes (``build/signoff/mut_part``), and
+found the three survivors of U6. U8 used the new testbench on commit
+``9eeaacf`` at two threads in 8 minutes (``build/signoff/pb_mut``). Both
+judged the same 50 mutants.
+
+=====================  ========  ========  ========  ======
+Draw                   U6 part.  U7 part.  U8 part.  Bar
+=====================  ========  ========  ========  ======
+all modules            29 of 30  29 of 30  30 of 30  26
+control logic          18 of 20  18 of 20  20 of 20  14
+=====================  ========  ========  ========  ======
+
+The two ``ob_word`` survivors fail in the rows run, on the first pixel (the
+changed constant gives both lines, the inverted compare the second)::
+
+   out: workload pixel (348, 0) word 5: out_last is 1
+   out: workload pixel (348, 0) word 13: out_last is 0
+
+The ``free_slot`` survivor fails in the order run. In a copy of the RTL with
+the register's next value inverted, the completion check looks at the other
+slot in every cycle in which no pixel completes. While a tap of the oldest
+pixel is held, the next pixel finishes its scores, and the partition frees it
+first::
+
+   a pixel is freed while a tap of the oldest, still pixel (7, 0), is held
+
+The top's crossbar never holds a tap for the 224 cycles that this needs, but
+the interface leaves the order of returned taps free. The blend survivors of
+U4 (the digit of group 1 and ``pick_hit`` of slot 7) are caught here too, by
+the weight sets and by the crowd, stress and frames runs, in copies of the
+RTL with the same change in both lanes.
+
+No survivor is left at the partition. The top still runs the partition's RTL
+in its own bench and mutant checks. The partition's power check will take the
+activity of this testbench's workload run, and was not run again.
+
+Partition 0 last
+----------------
+
+The top's testbench has a frame in which partition 0 finishes every row last,
+so that its row flag alone holds back the refill. The new case ``lag`` puts
+a term of 2^29 on x in the pose's v coefficient. The term wraps v out of the
+window for every bin but those with (d + 1) x a multiple of 8, which leaves
+partition 0 with 336 inside taps a pixel on average, partition 2 with 112
+and partitions 1 and 3 with 56. Its lanes carry the most taps and meet the
+others' taps and the refill's writes on the same banks, and partition 0
+becomes the slowest. The taps that are left read columns 2 to 7
+of rows y and y + 1, and the last bins read columns 2 and 3, which the first
+burst of row y + 10 rewrites. The refill run ends with two rows of this frame,
+at a NoC latency of four cycles, which adds 3,640 feature beats to the run.
+
+A monitor outside the testbench read the partitions' flags in a four-row
+version of this frame. The bank timing depends on the pose alone, not on the
+features, so the testbench keeps its first two rows:
+
+======  ======================  ====================================
+Row     Last to finish          Behind the next, partition 3 (cycles)
+======  ======================  ====================================
+1       partition 0             96
+2       partition 0             96
+3       partition 0             91
+======  ======================  ====================================
+
+With a copy of the RTL in which the refill reads partition 0's flag as
+always set (``done_q <= row_done | 4'b0001``), the frame fails on pixel
+(356, 0) and (356, 1), four beats each::
+
+   prob: lag pixel (356, 0) beat 0: bin 0 is 0x03, expected 0x02
+
+The unchanged RTL passes the same frame, and the top's twelve runs pass the
+bench check with it on this commit (``build/signoff/pb_top_bench``) in 37.9 s
+of simulation, the refill run 12.1 s, with other jobs on the machine. A first
+try with all four rows took 41 s, over the 40 s that the sign-off command
+asks for. The sign-off draw does not hold the flag change, so neither U7 nor
+U8 counts it, and the top's mutant check was not run again.
