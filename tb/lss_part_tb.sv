@@ -129,7 +129,6 @@ module lss_part_tb;
   logic [31:0] groups_mem [SLOTS * 2 * MAX_SETS];
 
   string case_name [SLOTS] = '{default: ""};
-  int case_pixels [SLOTS] = '{default: 0};
   int case_sets [SLOTS] = '{default: 1};
   int case_set_pixels [SLOTS] = '{default: 0};
 
@@ -197,7 +196,6 @@ module lss_part_tb;
     end
 
     case_name[slot] = name;
-    case_pixels[slot] = pixels;
     case_set_pixels[slot] = pixels / case_sets[slot];
     note($sformatf("case %s in slot %0d: %0d pixels", name, slot, pixels));
   endtask
@@ -233,7 +231,6 @@ module lss_part_tb;
   endfunction
 
   int frame_slot = 0;
-  int frame_origin = 0;
 
   pixel_t send_plan [$];
   pixel_t inflight [$];
@@ -325,8 +322,8 @@ module lss_part_tb;
       fail($sformatf("tap: lane %0d asks for word %0d of bank %0d", lane, word, bank));
       return;
     end
-    slot = 2 * (word / 90) + bank[2];
-    column = 4 * (word % 90) + bank[1:0];
+    slot = 2 * (int'(word) / 90) + int'(bank[2]);
+    column = 4 * (int'(word) % 90) + int'(bank[1:0]);
     low = pixel_y(inflight[0]) + frame_off();
     high = pixel_y(inflight[inflight.size() - 1]) + frame_off() + 7;
     row = low + ((slot - low) % 10 + 10) % 10;
@@ -448,7 +445,6 @@ module lss_part_tb;
   pixel_t rows_owed [$];
   int rows_seen = 0;
   int pixels_freed = 0;
-  int frees_while_held = 0;
 
   function automatic void take_free();
     pixel_t pixel;
@@ -461,10 +457,8 @@ module lss_part_tb;
     pixels_freed++;
     pix_credits++;
     last_progress = cycle;
-    if (held_taps > 0) begin
-      frees_while_held++;
+    if (held_taps > 0)
       fail($sformatf("a pixel is freed while a tap of the oldest, %s, is held", pixel_name(pixel)));
-    end
     outside_owed += longint'(pixel_outside(pixel));
     if (outside_total < outside_owed)
       fail($sformatf("sts_outside: %0d taps by the end of %s, expected at least %0d", outside_total,
