@@ -43,8 +43,8 @@ U4     lss_part  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a 
 U5     cody_lss  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        mutants
 U6     lss_part  mutants, 29 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        mutants
 V2     both      coverage, 99.56% and 100%   n/a       n/a       n/a        n/a       n/a     n/a        coverage
-U7     lss_part  mutants, 29 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        mutants
-U8     lss_part  mutants, 30 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        mutants
+U9     lss_part  mutants, 29 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        mutants
+U10    lss_part  mutants, 30 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        mutants
 V3     lss_part  coverage, 100% and 100%     n/a       n/a       n/a        n/a       n/a     n/a        coverage
 R1     lss_part  clock tree, first try       0         0         0          n/a       n/a     n/a        partition route
 R2     lss_part  routed, whole sign-off      0         0         +5.3       0         0       67,022     partition route

@@ -3,7 +3,7 @@ Mutants
 =======
 
 The sign-off command's mutant check runs on each level, the top with its
-testbench and the partition with its own since U8 (up to U7 the partition
+testbench and the partition with its own since U10 (up to U9 the partition
 was tested where it stands, by the top's testbench). It draws 30 mutants
 over all modules and 20 more in control logic, and needs 26 of 30 and 14 of
 20 caught. The draw depends on the RTL text alone, so U1 and U2 judged the
@@ -251,7 +251,7 @@ from the unmutated ones in timing alone.
 
 The top's three survivors are those of U3, with the reasons given there.
 
-The partition's own testbench (U7, U8)
+The partition's own testbench (U9, U10)
 ======================================
 
 The partition now has a testbench of its own, ``tb/lss_part_tb.sv``, which
@@ -302,14 +302,14 @@ the output and request credits, the window of the tap requests, ``out_last``,
 the order of ``pix_free``, the count of ``sts_outside``, ``sts_row_done`` (a
 wrong column limit and a flag stuck at zero) and the probabilities.
 
-U7 repeated the partition's check with the top's testbench on commit
+U9 repeated the partition's check with the top's testbench on commit
 ``68f5dae`` at two threads in 14 minutes (``build/signoff/mut_part``), and
-found the three survivors of U6. U8 used the new testbench on commit
+found the three survivors of U6. U10 used the new testbench on commit
 ``9eeaacf`` at two threads in 8 minutes (``build/signoff/pb_mut``). Both
 judged the same 50 mutants.
 
 =====================  ========  ========  ========  ======
-Draw                   U6 part.  U7 part.  U8 part.  Bar
+Draw                   U6 part.  U9 part.  U10 part  Bar
 =====================  ========  ========  ========  ======
 all modules            29 of 30  29 of 30  30 of 30  26
 control logic          18 of 20  18 of 20  20 of 20  14
@@ -376,5 +376,5 @@ The unchanged RTL passes the same frame, and the top's twelve runs pass the
 bench check with it on this commit (``build/signoff/pb_top_bench``) in 37.9 s
 of simulation, the refill run 12.1 s, with other jobs on the machine. A first
 try with all four rows took 41 s, over the 40 s that the sign-off command
-asks for. The sign-off draw does not hold the flag change, so neither U7 nor
-U8 counts it, and the top's mutant check was not run again.
+asks for. The sign-off draw does not hold the flag change, so neither U9 nor
+U10 counts it, and the top's mutant check was not run again.
