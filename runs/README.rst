@@ -19,6 +19,7 @@ Run    Level     Stage reached               WNS (ps)  TNS (ns)  Hold (ps)  Over
 M1     model     cycle model, four sets      n/a       n/a       n/a        n/a       n/a     n/a        cycle model
 M2     model     held taps, three candidates n/a       n/a       n/a        n/a       n/a     n/a        cycle model
 B1     cody_lss  testbench, four pose sets   n/a       n/a       n/a        n/a       n/a     n/a        cycle model
+B2     cody_lss  testbench with held taps    n/a       n/a       n/a        n/a       n/a     n/a        cycle model
 S1     lss_part  synthesis, L = 2 and L = 1  -14       n/a       n/a        n/a       n/a     60,055     trial synthesis
 S2     cody_lss  synthesis                   0         n/a       n/a        n/a       n/a     60,539     trial synthesis
 P1     lss_part  placement                   0         0         -8.7       n/a       n/a     61,652     partition placement

@@ -318,10 +318,28 @@ still      65.40       66.44       64.85       66.06
 The RTL misses the limit of 69 on four of the eight frames, and the run
 prints ``FIGURE cycles_per_pixel 73.44``. The model is within 2.8 cycles
 a pixel of the RTL in every frame, lower in seven of the eight, and the
-difference has not been traced. The earlier workload, forward motion at rows 1 and 2 of a
-three-row frame, measured 64.05, because a fifth of its taps fall outside
-the window. The run takes 23 s of the bench's 59 s, over the 40 s that the
-sign-off command aims at.
+difference has not been traced. The earlier workload, forward motion at
+rows 1 and 2 of a three-row frame, measured 64.05, because a fifth of its
+taps fall outside the window. The run takes 23 s of the bench's 59 s, over
+the 40 s that the sign-off command aims at.
+
+Run B2 repeats it on the RTL with held taps and the registered
+``noc_rst_n`` (merge commit ``800e1e2``, ``build/signoff/tb_bench3``).
+Every frame is then under 69, and every other run passes:
+
+=========  ==========  ==========  ==========  ==========
+Set        M2 model,   Testbench,  M2 model,   Testbench,
+           rows 0-1    rows 0-1    rows 115-6  rows 115-6
+=========  ==========  ==========  ==========  ==========
+forward    57.94       62.05       61.00       65.40
+turn       57.41       60.67       60.33       64.99
+lateral    60.84       65.24       60.96       64.58
+still      57.71       58.78       56.99       58.29
+=========  ==========  ==========  ==========  ==========
+
+The run prints ``FIGURE cycles_per_pixel 65.40``. The RTL is now 1.1 to
+4.7 cycles a pixel above the model in every frame, so the model's margin
+under 66 does not carry over to the RTL, whose worst frame is 0.6 under 66.
 
 Commands
 ========
