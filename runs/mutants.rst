@@ -249,3 +249,44 @@ the next pixel's 56 samples each, so that never happens. The runs differ
 from the unmutated ones in timing alone.
 
 The top's three survivors are those of U3, with the reasons given there.
+
+Held taps and the partition testbench (U8)
+==========================================
+
+A lookup that misses leaves every result right and only asks the line cache
+for more taps, which the top's ports show only as rate. The partition
+therefore has a testbench of its own (``tb/lss_part_tb.sv``), an extra
+bench of the partition's checks. It feeds the case ``held`` to one
+partition, serves each tap request from a model of the line cache after six
+cycles with its credit after two, and checks every probability word and
+``sts_outside`` against the reference model. It also counts each lane's
+requests. The vector generator gives the fewest requests that the held-tap
+lookup and allocation allow (``requests.hex``, every entry that a sample
+does not match taken as free), and a lane must ask for that many and at
+most four a pixel more. The margin covers entries that replays of the pixel
+before still refer to at a pixel's first samples. The case reads the same
+four taps for every bin from bin 2 on, so a lane holds two of them through
+each pixel.
+
+On merge commit ``800e1e2`` lane 0 asked for exactly the fewest (20,880)
+and lane 1 for 179 more than its 20,700, one a pixel. A copy of the RTL
+whose lanes never hold asked for 40,320 a lane, and one that frees only
+entry 0 for 30,958; both fail the run.
+
+U8 ran the partition's mutant check with the twelve top runs and the two
+partition runs, at four threads in 13 minutes
+(``build/signoff/tb_part_mut``):
+
+=====================  ========  ========  ======
+Draw                   U7        U8        Bar
+=====================  ========  ========  ======
+all modules            28 of 30  29 of 30  26
+control logic          18 of 20  19 of 20  14
+=====================  ========  ========  ======
+
+The word compare stuck at 0 (mutant 0), a survivor of U7, now fails the
+partition run on its request count. Survivor 12 (entry 0's pixel slot stuck
+at 1 in the lookup compare) still asks for exactly as many taps as the
+unmutated lane, and its cause was not traced. The control survivor is
+``free_slot`` inverted, as in U6. The partition's coverage with both
+benches stays at all lines and branches (``build/signoff/tb_part_cov``).
