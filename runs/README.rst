@@ -40,6 +40,8 @@ U3     cody_lss  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a 
 U4     lss_part  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        mutants
 U5     cody_lss  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        mutants
 U6     lss_part  mutants, 29 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        mutants
+U8     lss_part  mutants, held taps, 29/30   n/a       n/a       n/a        n/a       n/a     n/a        mutants
+U9     cody_lss  mutants, held taps, 27/30   n/a       n/a       n/a        n/a       n/a     n/a        mutants
 V2     both      coverage, 99.56% and 100%   n/a       n/a       n/a        n/a       n/a     n/a        coverage
 R1     lss_part  clock tree, first try       0         0         0          n/a       n/a     n/a        partition route
 R2     lss_part  routed, whole sign-off      0         0         +5.3       0         0       67,022     partition route

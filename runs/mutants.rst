@@ -290,3 +290,27 @@ at 1 in the lookup compare) still asks for exactly as many taps as the
 unmutated lane, and its cause was not traced. The control survivor is
 ``free_slot`` inverted, as in U6. The partition's coverage with both
 benches stays at all lines and branches (``build/signoff/tb_part_cov``).
+
+Top with held taps (U9)
+=======================
+
+The top's mutant check ran on commit ``d73f0ce`` (the RTL of merge
+``800e1e2``) at three threads in 15 minutes (``build/signoff/tb_mut1``).
+Its draw is new, since held taps changed the RTL text. It catches 27 of 30
+over all modules and 20 of 20 in control logic, against bars of 26 and 14.
+The three survivors:
+
+.. code-block:: text
+
+   survivor 1 (all): rtl/lss_held.v:64: 'alloc_inside[t] && valid[n]' stuck at 1
+   ... in the logic of u_part2.g_lane[0].u_lane.u_held.alloc_entry
+   survivor 5 (all): rtl/lss_bank_arbiter.v:93: u_xbar.g_bank[0].u_arbiter.winner[30] stuck at 1
+   survivor 25 (all): rtl/lss_rf_64x64.v:12: u_part0.u_score_buf.ren stuck at 1
+
+Survivor 5 is the arbiter survivor of U1 to U5. Survivor 1 changes only
+which entry a held tap names, and only where an entry that is not valid, or
+a tap that is not inside, has the same pixel slot, bank and word as a valid
+one. No run was seen to build that case, and the partition testbench, which
+runs only at the partition's level, does not judge mutants of one
+partition instance at the top. Survivor 25 keeps the score buffer's read
+enable high, and its effect was not traced.
