@@ -273,8 +273,8 @@ and lane 1 for 179 more than its 20,700, one a pixel. A copy of the RTL
 whose lanes never hold asked for 40,320 a lane, and one that frees only
 entry 0 for 30,958; both fail the run.
 
-U8 ran the partition's mutant check with the twelve top runs and the two
-partition runs, at four threads in 13 minutes
+U8 ran the partition's mutant check on commit ``d73f0ce`` with the twelve
+top runs and the two partition runs, at four threads in 13 minutes
 (``build/signoff/tb_part_mut``):
 
 =====================  ========  ========  ======
