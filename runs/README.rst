@@ -22,6 +22,7 @@ S3     lss_part  synthesis, held taps        +5        n/a       n/a        n/a 
 U7     lss_part  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        held taps
 B1     cody_lss  testbench, four pose sets   n/a       n/a       n/a        n/a       n/a     n/a        cycle model
 U8     cody_lss  mutants, 27 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        held taps
+B2     cody_lss  testbench with held taps    n/a       n/a       n/a        n/a       n/a     n/a        cycle model
 S1     lss_part  synthesis, L = 2 and L = 1  -14       n/a       n/a        n/a       n/a     60,055     trial synthesis
 S2     cody_lss  synthesis                   0         n/a       n/a        n/a       n/a     60,539     trial synthesis
 P1     lss_part  placement                   0         0         -8.7       n/a       n/a     61,652     partition placement
@@ -42,9 +43,11 @@ U3     cody_lss  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a 
 U4     lss_part  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        mutants
 U5     cody_lss  mutants, 28 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        mutants
 U6     lss_part  mutants, 29 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        mutants
+U9     lss_part  mutants, held taps, 29/30   n/a       n/a       n/a        n/a       n/a     n/a        mutants
+U10    cody_lss  mutants, held taps, 27/30   n/a       n/a       n/a        n/a       n/a     n/a        mutants
 V2     both      coverage, 99.56% and 100%   n/a       n/a       n/a        n/a       n/a     n/a        coverage
-U9     lss_part  mutants, 29 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        mutants
-U10    lss_part  mutants, 30 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        mutants
+U11    lss_part  mutants, 29 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        mutants
+U12    lss_part  mutants, 30 of 30 caught    n/a       n/a       n/a        n/a       n/a     n/a        mutants
 V3     lss_part  coverage, 100% and 100%     n/a       n/a       n/a        n/a       n/a     n/a        coverage
 R1     lss_part  clock tree, first try       0         0         0          n/a       n/a     n/a        partition route
 R2     lss_part  routed, whole sign-off      0         0         +5.3       0         0       67,022     partition route

@@ -3,7 +3,7 @@ Mutants
 =======
 
 The sign-off command's mutant check runs on each level, the top with its
-testbench and the partition with its own since U10 (up to U9 the partition
+testbench and the partition with its own since U12 (up to U11 the partition
 was tested where it stands, by the top's testbench). It draws 30 mutants
 over all modules and 20 more in control logic, and needs 26 of 30 and 14 of
 20 caught. The draw depends on the RTL text alone, so U1 and U2 judged the
@@ -251,9 +251,8 @@ from the unmutated ones in timing alone.
 
 The top's three survivors are those of U3, with the reasons given there.
 
-The partition's own testbench (U9, U10)
-======================================
-
+The partition's own testbench (U11, U12)
+===============================
 The partition now has a testbench of its own, ``tb/lss_part_tb.sv``, which
 drives the ``lss_part`` ports directly and is the partition's bench in its
 design description. It sends the pixels of the vector cases as the top
@@ -302,14 +301,14 @@ the output and request credits, the window of the tap requests, ``out_last``,
 the order of ``pix_free``, the count of ``sts_outside``, ``sts_row_done`` (a
 wrong column limit and a flag stuck at zero) and the probabilities.
 
-U9 repeated the partition's check with the top's testbench on commit
+U11 repeated the partition's check with the top's testbench on commit
 ``68f5dae`` at two threads in 14 minutes (``build/signoff/mut_part``), and
-found the three survivors of U6. U10 used the new testbench on commit
+found the three survivors of U6. U12 used the new testbench on commit
 ``9eeaacf`` at two threads in 8 minutes (``build/signoff/pb_mut``). Both
 judged the same 50 mutants.
 
 =====================  ========  ========  ========  ======
-Draw                   U6 part.  U9 part.  U10 part  Bar
+Draw                   U6 part.  U11 part  U12 part  Bar
 =====================  ========  ========  ========  ======
 all modules            29 of 30  29 of 30  30 of 30  26
 control logic          18 of 20  18 of 20  20 of 20  14
@@ -376,5 +375,70 @@ The unchanged RTL passes the same frame, and the top's twelve runs pass the
 bench check with it on this commit (``build/signoff/pb_top_bench``) in 37.9 s
 of simulation, the refill run 12.1 s, with other jobs on the machine. A first
 try with all four rows took 41 s, over the 40 s that the sign-off command
-asks for. The sign-off draw does not hold the flag change, so neither U9 nor
-U10 counts it, and the top's mutant check was not run again.
+asks for. The sign-off draw does not hold the flag change, so neither U11 nor
+U12 counts it, and the top's mutant check was not run again.
+=======
+Held taps and the partition testbench (U9)
+==========================================
+
+A lookup that misses leaves every result right and only asks the line cache
+for more taps, which the top's ports show only as rate. The partition
+therefore has a testbench of its own (``tb/lss_part_tb.sv``), an extra
+bench of the partition's checks. It feeds the case ``held`` to one
+partition, serves each tap request from a model of the line cache after six
+cycles with its credit after two, and checks every probability word and
+``sts_outside`` against the reference model. It also counts each lane's
+requests. The vector generator gives the fewest requests that the held-tap
+lookup and allocation allow (``requests.hex``, every entry that a sample
+does not match taken as free), and a lane must ask for that many and at
+most four a pixel more. The margin covers entries that replays of the pixel
+before still refer to at a pixel's first samples. The case reads the same
+four taps for every bin from bin 2 on, so a lane holds two of them through
+each pixel.
+
+On merge commit ``800e1e2`` lane 0 asked for exactly the fewest (20,880)
+and lane 1 for 179 more than its 20,700, one a pixel. A copy of the RTL
+whose lanes never hold asked for 40,320 a lane, and one that frees only
+entry 0 for 30,958; both fail the run.
+
+U9 ran the partition's mutant check on commit ``d73f0ce`` with the twelve
+top runs and the two partition runs, at four threads in 13 minutes
+(``build/signoff/tb_part_mut``):
+
+=====================  ========  ========  ======
+Draw                   U7        U9        Bar
+=====================  ========  ========  ======
+all modules            28 of 30  29 of 30  26
+control logic          18 of 20  19 of 20  14
+=====================  ========  ========  ======
+
+The word compare stuck at 0 (mutant 0), a survivor of U7, now fails the
+partition run on its request count. Survivor 12 (entry 0's pixel slot stuck
+at 1 in the lookup compare) still asks for exactly as many taps as the
+unmutated lane, and its cause was not traced. The control survivor is
+``free_slot`` inverted, as in U6. The partition's coverage with both
+benches stays at all lines and branches (``build/signoff/tb_part_cov``).
+
+Top with held taps (U10)
+=======================
+
+The top's mutant check ran on commit ``d73f0ce`` (the RTL of merge
+``800e1e2``) at three threads in 15 minutes (``build/signoff/tb_mut1``).
+Its draw is new, since held taps changed the RTL text. It catches 27 of 30
+over all modules and 20 of 20 in control logic, against bars of 26 and 14.
+The three survivors:
+
+.. code-block:: text
+
+   survivor 1 (all): rtl/lss_held.v:64: 'alloc_inside[t] && valid[n]' stuck at 1
+   ... in the logic of u_part2.g_lane[0].u_lane.u_held.alloc_entry
+   survivor 5 (all): rtl/lss_bank_arbiter.v:93: u_xbar.g_bank[0].u_arbiter.winner[30] stuck at 1
+   survivor 25 (all): rtl/lss_rf_64x64.v:12: u_part0.u_score_buf.ren stuck at 1
+
+Survivor 5 is the arbiter survivor of U1 to U5. Survivor 1 changes only
+which entry a held tap names, and only where an entry that is not valid, or
+a tap that is not inside, has the same pixel slot, bank and word as a valid
+one. No run was seen to build that case, and the partition testbench, which
+runs only at the partition's level, does not judge mutants of one
+partition instance at the top. Survivor 25 keeps the score buffer's read
+enable high, and its effect was not traced.
