@@ -278,17 +278,17 @@ the tap moves by less than a pixel, so a sample often needs taps that the
 lane fetched for the sample before. Each lane therefore keeps two held
 entries. An entry holds the value e_t >>> 10 of one fetched tap for the
 pixel in work, and a later sample of the same pixel that needs the same tap
-takes that value instead of asking the line cache. The held value depends on
-the previous-frame word and on the current pixel's features only, never on
-the bin, so the result is the same bit for bit. Holding the 18-bit value
-instead of the 256-bit word keeps an entry small, and it ties the entry to
-its pixel.
+takes that value instead of asking the line cache. The held value depends
+on the previous-frame word, on the current pixel's features and on the
+frame's group weights G_j, never on the bin, so the result is the same bit
+for bit. Holding the 18-bit value instead of the 256-bit word keeps an entry
+small, and it ties the entry to its pixel.
 
 ==========  =====  =====================================================
 Field       Bits   Contents
 ==========  =====  =====================================================
 valid       1      the entry can be matched
-pixel slot  1      the pixel buffer slot of the pixel that filled it
+pixel slot  1      the pixel buffer slot of the pixel that loaded it
 bank        3      line cache bank of the tap
 word        9      bank word of the tap
 fetch tag   5      sample slot and tap index t of the fetch that fills it
@@ -298,6 +298,11 @@ value       18     e_t >>> 10 of that fetch, signed
 
 Lookup and allocation
 ---------------------
+
+A lane takes a new sample only when every tap of the sample before has been
+requested or sent to the replay queue. The new sample takes its sample slot
+at the edge that ends phase 3 of the four-cycle frame, which is also the
+edge at which the sample before sends its last tap.
 
 The lookup runs in the cycle in which a sample takes its sample slot, on
 the entries as they stand before that edge. An inside tap of the sample is
@@ -309,16 +314,40 @@ in four banks, so each entry matches at most one of them.
 At the same edge:
 
 * every entry whose pixel slot differs from the sample's is cleared (valid
-  low), so an entry lives only for the pixel that filled it;
+  low), so an entry lives only for the pixel that loaded it;
 * each inside tap that is not held, taken in the order t = 0 to 3, takes the
   lowest-numbered free entry, if one is left, and the entry is loaded with
   the tap's place, the sample's pixel slot, the fetch tag (sample slot, t),
   valid high and filled low.
 
-An entry is free when this sample does not match it and no held tap refers
-to it, neither one of the issuing sample that has not yet gone into the
-replay queue nor one in the queue. A tap that finds no free entry is
-fetched and is not held. Fetched taps are requested exactly as before.
+An entry is free when the sample does not match it and no held tap refers
+to it. A held tap refers to its entry from its lookup until the edge at
+which its replay leaves the queue, both while it waits to be issued and
+while it waits in the queue. A tap that finds no free entry is fetched and
+is not held. Fetched taps are requested exactly as before.
+
+A new sample can load an entry that the sample before loaded for a fetched
+tap whose value has not come back, for example the tap sent at the same
+edge. That fetch then fills no entry and its reuse is lost, but no result
+changes.
+
+Pixel slots
+-----------
+
+Consecutive pixels of a lane must have different pixel buffer slots, also
+across a row or frame boundary. The slot compare and the clearing at a
+pixel's first sample keep an entry to its pixel only under this rule. The
+pixel buffer therefore loads its two slots in turn, and each lane takes
+pixels in load order. Both the load slot and each lane's next slot change
+with every pixel and are reset by ``rst_n`` alone, which also clears the
+entries.
+
+A buffer that started again at slot 0 with each frame, or that took the
+lowest free slot, would break the rule. After a frame cut short with an odd
+number of pixels in a partition, the next frame's first pixel would then
+meet entries of the last pixel in the same slot and take their values,
+which came from another pixel's features, from the previous frame's G_j
+and, with a new PREV_BASE, from another image.
 
 Fill and replay
 ---------------
@@ -327,21 +356,62 @@ A held tap is issued in its own phase of the four-cycle frame, like a fetched
 tap, but it sends no request and takes no credit. It goes instead into the
 lane's replay queue of four entries (entry number and tag). When the queue
 is full the tap waits, as a fetched tap waits for a credit, and holds the
-lane's next sample back in the same way.
+lane's next sample back in the same way. The queue is full by its count at
+the start of the cycle, so a tap waits even when the head leaves in that
+cycle.
 
-When a fetched tap reaches the blend's first stage (its group sums leave
-the correlation) with a tag equal to the fetch tag of an entry that is not
-filled, that entry takes the tap's e_t >>> 10 at the next edge and is
-filled. A filled entry takes no later tap, even one with the same tag,
-because sample slots and their tags are used again by later samples.
+The blend takes a tap in two stages. The first registers the bilinear
+weight factors and the radix-4 partial sums of e_t at the end of the cycle
+in which the tap's group sums leave the correlation (cycle c). The second
+registers e_t >>> 10 and the weight w_t at the end of cycle c + 1.
 
-The head of the replay queue enters the blend's first stage in a cycle in
-which its entry is filled and the correlation offers no tap. A returned tap
-always goes first, since the return port cannot wait. The replay then goes
-through the blend as a fetched tap does. Its bilinear weight comes from its
-own sample slot and tap index, and the held value stands in place of
-e_t >>> 10. The first replay of an entry can enter two cycles after the
-fetch that fills it.
+A fetched tap fills an entry at the edge that registers its e_t >>> 10, when
+its tag equals the entry's fetch tag and the entry is not filled. The entry
+takes the same e_t >>> 10 and is filled. The compare ignores valid and the
+pixel slot, so an entry that was cleared at a pixel boundary while a replay
+still refers to it is still filled, and that replay can complete. A filled
+entry takes no later tap, even one with the same tag, because sample slots
+and their tags are used again by later samples. Only fills write an entry's
+value.
+
+The head of the replay queue leaves it in a cycle in which its entry is
+filled and the correlation offers no tap. A returned tap always goes first,
+since the return port cannot wait. The leaving replay reads its entry's
+value, the first stage registers that value beside the weight factors, and
+the second stage takes it in place of e_t >>> 10. The replay then goes
+through the blend as a fetched tap does, with the bilinear weight of its own
+sample slot and tap index. The filled flag is seen in the cycle after the
+fill, so the earliest replay of an entry leaves the queue in cycle c + 2,
+two cycles after the group sums of the fetch that fills it leave the
+correlation.
+
+Same-edge rules
+---------------
+
+Where two events meet one entry at one edge, the outcome is as follows.
+
+=======================  =====================================================
+Events at one edge       Outcome for the entry
+=======================  =====================================================
+lookup and fill          the lookup sees the entry as not filled, and a tap
+                         that matches it is held. Its replay can leave from
+                         the next cycle on.
+load and fill            the load wins. The entry takes its new place, pixel
+                         slot and fetch tag with filled low, and only its own
+                         fetch fills it. The value register may take the
+                         arriving value, which is never read before that
+                         fill.
+clear and load           the load wins, and the entry is valid.
+clear and fill           both take effect (valid low, filled high).
+replay leaving and load  cannot occur. The leaving replay refers to the entry
+                         until that edge, so the entry can be loaded at the
+                         next edge at the earliest, after the replay has read
+                         its value.
+replay leaving and fill  cannot occur, since a replay leaves only a filled
+                         entry.
+lookup and load          the lookup does not see the load, so a sample never
+                         matches an entry that it loads itself.
+=======================  =====================================================
 
 Lifetime
 --------
@@ -358,17 +428,22 @@ refill write into a held tap's row      cannot happen: a slot is refilled only
                                         after every partition has finished the
                                         rows whose window holds it, so the window
                                         of the pixel in work is never written
-``rst_n``                               clears every entry (valid and filled
-                                        low) and empties the replay queue
+``rst_n``                               clears valid and filled of every entry and
+                                        empties the replay queue
 ``ctrl_rst_n``, ``noc_rst_n``,          do not reach the partitions; the entries
 ``npu_w_rst_n``, ``prob_rst_n`` alone   and the queue are untouched
 ======================================  ============================================
 
-Consecutive pixels of a lane always use different pixel buffer slots, so the
-slot compare together with the clearing at the pixel's first sample keeps a
-value from being used for another pixel. An entry that is cleared while a
-replay still refers to it keeps its value and its filled flag until that
-replay has left the queue, and only then can be loaded again.
+An entry that is cleared while a replay still refers to it keeps its value
+and takes its fill if that is still to come. It can be loaded again only
+after that replay has left the queue.
+
+``rst_n`` does not reset an entry's place, pixel slot, fetch tag or value.
+After the reset a fill can therefore match the old fetch tag of an entry
+that has not been loaded since, and set filled on an entry that is not
+valid. No lookup matches such an entry and its next load clears filled, so
+no result changes. In four-state simulation these fields stay unknown until
+the entry's first load.
 
 Ports and results
 -----------------
