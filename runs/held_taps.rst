@@ -105,6 +105,45 @@ uses it, so the mutant should change nothing. The check did not prove that
 within its time, and no separate proof was run. The other two survivors
 are in the bank arbiter and the score buffer's read enable.
 
+Review checks
+=============
+
+Three variants of ``lss_held`` were simulated on the RTL of commit
+``3943791`` to find which runs reach the cases of the held-taps review
+(design review, rows 21 to 23). None was committed. In the same set-up the
+unchanged RTL passes the held-tap bench at partition 0 and ``partition
+test=workload``.
+
+=====================================  ========================================  ========
+Variant                                Runs                                      Result
+=====================================  ========================================  ========
+fill needs valid                       partition test=workload, stress, frames,  fail
+                                       outside, and test=workload
+fill needs valid                       partition test=crowd, order, rows,        pass
+                                       reset, and the held-tap bench at
+                                       partition 0
+fill wins over a load at one edge      the eight partition runs, the held-tap    pass
+                                       bench at partitions 0 and 3,
+                                       test=workload and test=frames
+no clearing at a pixel's first sample  the held-tap bench at partition 0,        pass
+                                       partition test=workload and outside,
+                                       test=frames and test=outside
+=====================================  ========================================  ========
+
+The first variant stops the output, for example:
+
+.. code-block:: text
+
+   partition test=workload: BENCH ERROR at 14975.793 ns (clk 20974):
+   watchdog: nothing out for 20000 cycles, 2 pixels owed, 2 in the partition
+   test=workload: BENCH ERROR at 35105.595 ns (clk 49167): watchdog: no
+   stream beat for 40000 cycles, 705 pixels owed, 697 to send, 0 bursts open
+
+The other two change no result in these runs, so the load-and-fill rule and
+the clearing at a pixel boundary are not covered. The clearing is most
+likely never needed here because a pixel's first sample misses on every tap
+and loads both entries, which replaces the old pixel's values.
+
 Not run
 =======
 
