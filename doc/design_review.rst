@@ -4,9 +4,12 @@ cody-lss design review
 
 The plan was reviewed against the requirements before design work began, and
 the specification was reviewed a second time against the same requirements.
-Each row below is a failing case that was shown on the plan, the fix that the
+Its Held taps section was reviewed once more after it was added. Each row
+below is a failing case that was shown on the plan, the fix that the
 specification carries, and the test or run that covers it. Runs named
-``test=...`` are runs of the top-level testbench.
+``test=...`` are runs of the top-level testbench, runs named ``partition
+test=...`` are runs of the partition's testbench, and the held-tap bench is
+the partition's extra bench on case held at partitions 0 and 3.
 
 First review
 ============
@@ -182,3 +185,131 @@ Second review
      - The output register is cleared only by ``prob_rst_n``, an interface
        reset shared with the sink.
      - ``test=reset_core`` (beat held by the sink across the reset)
+
+Held taps review
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 30 21
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - A fill and a load of one entry at one edge had no stated winner. A
+       sample can load an entry that nothing refers to in the cycle in which
+       the fetch that the entry last waited for comes back. If the fill won,
+       the entry would hold one tap's place with another tap's value, and
+       every later hit on that place would score against it.
+     - serious
+     - The load wins. An entry loaded at an edge is not filled at that edge
+       and waits for its own fetch. A table of same-edge rules covers lookup,
+       load, clear, fill and a leaving replay.
+     - No directed test. The workload does not reach the case, and an RTL
+       variant in which the fill wins passes every partition run, the
+       held-tap bench and ``test=workload`` and ``test=frames`` (held taps
+       run record, Review checks).
+   * - 22
+     - Keeping a value to its pixel relied on consecutive pixels of a lane
+       having different pixel slots, which was stated as a fact but not
+       required. A pixel buffer that restarts its load order at a frame, or
+       takes the lowest free slot, lets a pixel take values of an earlier
+       pixel, formed from other features and possibly from another image and
+       other G_j.
+     - serious
+     - The alternation is a requirement, with its reason. The load slot and
+       each lane's next slot change with every pixel and are reset by
+       ``rst_n`` alone.
+     - No directed test. Case held in ``test=frames`` runs the same four
+       taps through pixels, rows and frames, but with an even pixel count in
+       every partition. An RTL variant without the clearing at a pixel's
+       first sample passes the held-tap bench, ``test=frames`` and
+       ``test=outside`` (held taps run record, Review checks).
+   * - 23
+     - An entry cleared at a pixel boundary while a queued replay still
+       waits for its fill. If the fill needed valid, the replay would never
+       leave and the lane would hang. This occurs at most pixel boundaries.
+     - moderate
+     - The fill compare ignores valid and the pixel slot, so the cleared
+       entry is still filled.
+     - ``partition test=workload``, ``stress``, ``frames`` and ``outside``,
+       and ``test=workload``. An RTL variant whose fill needs valid stops the
+       output in each of them (held taps run record, Review checks).
+   * - 24
+     - The fill was placed one edge after the group sums leave the
+       correlation, where e_t >>> 10 is not yet formed, and the replay timing
+       was stated in two ways.
+     - moderate
+     - The fill is at the edge that registers e_t >>> 10. A replay's value is
+       registered beside the weight factors and replaces e_t >>> 10 at the
+       second stage. The earliest replay leaves the queue two cycles after
+       the group sums of its fetch leave the correlation.
+     - Every run that holds taps compares every probability, and a replay
+       value of zero fails all twelve top runs (held taps run record). The
+       two-cycle figure is not checked on its own.
+   * - 25
+     - A clear and a load of one entry at one edge, as at a pixel's first
+       sample, had no stated winner.
+     - minor
+     - The load wins, and the entry is valid.
+     - Held-tap bench (tap requests within four a pixel of the lookup's
+       fewest). A clear that won would change the rate alone.
+   * - 26
+     - "The issuing sample" assumed that one sample issues at a time, which
+       was not stated.
+     - minor
+     - A lane takes a new sample only when every tap of the sample before has
+       been requested or queued, at the latest at the edge at which the new
+       sample takes its slot.
+     - Every run. No directed test.
+   * - 27
+     - Whether a full replay queue takes a tap in the cycle in which its head
+       leaves was not stated.
+     - minor
+     - The queue is full by its count at the start of the cycle, so the tap
+       waits.
+     - Assertion in ``lss_held`` (no tap enters a full queue) on every run.
+       No run is known to fill the queue.
+   * - 28
+     - When a replay reads its entry's value, against the entry becoming
+       free as the replay leaves, was not stated.
+     - minor
+     - The replay reads the value in the cycle in which it leaves, and the
+       entry can be loaded at the next edge at the earliest.
+     - Every run that holds taps. No directed test.
+   * - 29
+     - The held value was said to depend on the word and the pixel's
+       features only. It also depends on the frame's group weights G_j.
+     - minor
+     - G_j is named among the inputs of the held value and in the reason for
+       the slot rule.
+     - ``test=frames``, case weights (eight frames of the same pixels that
+       differ in G_j alone, every probability compared).
+   * - 30
+     - A new sample takes its slot at the edge at which the sample before
+       sends its last tap, and the specification did not say what becomes
+       of an entry loaded for a tap whose value has not come back.
+     - minor
+     - Such an entry is free for the new sample and may be loaded again. The
+       earlier fetch then fills nothing, which loses reuse and changes no
+       result.
+     - Every run that holds taps, and the held-tap bench's request count.
+   * - 31
+     - ``rst_n`` leaves the fetch tags as they were, and the specification
+       did not say so.
+     - minor
+     - The fields that ``rst_n`` leaves are listed. A fill that matches an
+       old tag marks an entry that is not valid and is cleared at its next
+       load, so no result changes.
+     - ``test=reset_core`` (``rst_n`` at two points while lanes hold taps,
+       then the same words). The four-state reset check watches the ports'
+       control signals only, not the tags.
+   * - 32
+     - No test was named for these cases, and this table had no rows for
+       held taps.
+     - minor
+     - Rows 21 to 32.
+     - Rows 21 and 22 remain without a directed test.
