@@ -269,6 +269,105 @@ flat-timing-selftest:
 power-sources: build/cody_lss/$(FLAT_STAGE).odb
 	$(PYTHON) scripts/bump_sources.py build/cody_lss/$(FLAT_STAGE).def signoff/cody_lss.power.toml
 
+# hand-off set of the top for chip integration, from the routed levels in
+# ROUTED, each view read back by the tool that would consume it
+ROUTED ?= build
+HANDOFF_DIR ?= build/handoff
+HANDOFF_TOLERANCE ?= 5
+STA ?= sta -no_splash -threads $(THREADS) -exit
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_LEF ?= $(HANDOFF_DIR)/cody_lss.lef
+HANDOFF_LIBS ?= $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/cody_lss_%.lib)
+HANDOFF_SPEF_DIR ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,cody_lss.gds cody_lss.lef $(HANDOFF_CORNERS:%=cody_lss_%.lib) \
+    cody_lss.v lss_part.v $(HANDOFF_CORNERS:%=cody_lss_%.spef) $(HANDOFF_CORNERS:%=lss_part_%.spef) \
+    $(HANDOFF_MODES:%=cody_lss_%.sdc))
+handoff_libs = $(call corner_libs,$(VIEW_CORNER_$(1))) $(LIB_DIR)/fakeram7_256x256.lib $(ROUTED)/lss_part/lss_part_$(1).lib
+handoff_env = ROUTED_DIR=$(ROUTED) HANDOFF_DIR=$(HANDOFF_DIR) \
+    MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(ROUTED)/lss_part/lss_part.lef"
+
+handoff: $(HANDOFF_VIEWS)
+	$(MAKE) -k handoff-check
+
+$(HANDOFF_DIR)/cody_lss.gds: $(ROUTED)/cody_lss/8_final.gds
+	mkdir -p $(@D) && cp $< $@
+$(HANDOFF_DIR)/%.v: $(ROUTED)/%/8_final.odb
+	mkdir -p $(@D) && cp $(ROUTED)/$*/8_final.v $@
+
+# The kit has one set of extraction rules, so the corners' files are one
+# extraction under three names.
+$(HANDOFF_DIR)/cody_lss_%.spef: $(ROUTED)/cody_lss/8_final.odb
+	mkdir -p $(@D) && cp $(ROUTED)/cody_lss/8_final.spef $@
+$(HANDOFF_DIR)/lss_part_%.spef: $(ROUTED)/lss_part/8_final.odb
+	mkdir -p $(@D) && cp $(ROUTED)/lss_part/8_final.spef $@
+
+$(HANDOFF_DIR)/cody_lss.lef: $(ROUTED)/cody_lss/8_final.odb $(ROUTED)/lss_part/lss_part.lef flow/handoff_lef.tcl
+	mkdir -p $(HANDOFF_DIR)/logs
+	$(handoff_env) $(LAYOUT) flow/handoff_lef.tcl > $(HANDOFF_DIR)/logs/cody_lss_lef.log 2>&1
+
+# one session a corner, so that each view keeps its own clock to output
+$(HANDOFF_DIR)/cody_lss_%.lib: $(ROUTED)/cody_lss/8_final.odb $(ROUTED)/lss_part/lss_part.lef \
+        $(ROUTED)/lss_part/lss_part_%.lib flow/handoff_lib.tcl constraints/cody_lss.sdc constraints/cody_lss.view.sdc
+	mkdir -p $(HANDOFF_DIR)/logs
+	$(handoff_env) CELL_LIBS="$(call corner_libs,$(VIEW_CORNER_$*))" \
+	    MACRO_LIBS="$(LIB_DIR)/fakeram7_256x256.lib $(ROUTED)/lss_part/lss_part_$*.lib" VIEW=$* \
+	    $(LAYOUT) flow/handoff_lib.tcl > $(HANDOFF_DIR)/logs/cody_lss_$*_lib.log 2>&1
+
+$(HANDOFF_DIR)/cody_lss_%.sdc: $(ROUTED)/cody_lss/8_final.odb $(ROUTED)/lss_part/lss_part.lef \
+        $(HANDOFF_CORNERS:%=$(ROUTED)/lss_part/lss_part_%.lib) flow/handoff_sdc.tcl constraints/cody_lss.sdc \
+        constraints/cody_lss.%.sdc
+	mkdir -p $(HANDOFF_DIR)/logs
+	$(handoff_env) SLOW_LIBS="$(call handoff_libs,slow)" TYPICAL_LIBS="$(call handoff_libs,typical)" \
+	    FAST_LIBS="$(call handoff_libs,fast)" MODE=$* \
+	    $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/cody_lss_$*_sdc.log 2>&1
+
+# read-back: the layout tool takes the abstract and the timing views; the
+# timer takes netlist, parasitics and constraints of each mode and corner
+# with the partitions by their views, and once flat at each corner
+handoff_report = status=$$?; grep -E '^(PASS|FAIL)  handoff' $(1); exit $$status
+handoff_timing = MODE=$(1) CORNER=$(2) TOLERANCE=$(HANDOFF_TOLERANCE) TOP_NETLIST=$(HANDOFF_DIR)/cody_lss.v \
+    TOP_SPEF=$(HANDOFF_SPEF_DIR)/cody_lss_$(2).spef SDC=$(HANDOFF_DIR)/cody_lss_$(1).sdc
+HANDOFF_CHECKS := views $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=top-$(mode)-%)) \
+    $(HANDOFF_CORNERS:%=flat-func-%)
+handoff-check: $(HANDOFF_CHECKS:%=handoff-check-%)
+handoff-check-views:
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	HANDOFF_LEF="$(HANDOFF_LEF)" HANDOFF_LIBS="$(HANDOFF_LIBS)" \
+	    OUTLINE=$$($(PYTHON) scripts/port_tables.py $(ROUTED)/cody_lss/8_final.def --outline) \
+	    PORTS="$$($(PYTHON) scripts/port_tables.py $(ROUTED)/cody_lss/8_final.def --names)" \
+	    $(LAYOUT) scripts/handoff_views.tcl > $(HANDOFF_CHECK_DIR)/views.log 2>&1; \
+	    $(call handoff_report,$(HANDOFF_CHECK_DIR)/views.log)
+handoff-check-top-%:
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	$(call handoff_timing,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) \
+	    LIBS="$(call handoff_libs,$(lastword $(subst -, ,$*)))" \
+	    WRITER_FIGURES=$(HANDOFF_DIR)/logs/cody_lss_$(firstword $(subst -, ,$*)).slack \
+	    FLOW_LOG=$(ROUTED)/cody_lss/8_final.log \
+	    $(STA) scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/top_$*.log 2>&1; \
+	    $(call handoff_report,$(HANDOFF_CHECK_DIR)/top_$*.log)
+handoff-check-flat-%:
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	$(call handoff_timing,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) \
+	    LIBS="$(call corner_libs,$(VIEW_CORNER_$(lastword $(subst -, ,$*)))) $(LIB_DIR)/fakeram7_256x256.lib \
+	    $(lss_part_MACRO_LIBS)" PART_NETLIST=$(HANDOFF_DIR)/lss_part.v \
+	    PART_SPEF=$(HANDOFF_SPEF_DIR)/lss_part_$(lastword $(subst -, ,$*)).spef \
+	    $(LAYOUT) scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/flat_$*.log 2>&1; \
+	    $(call handoff_report,$(HANDOFF_CHECK_DIR)/flat_$*.log)
+
+# the read-back must fail on a truncated abstract, a truncated timing view
+# and a missing parasitics file
+handoff-selftest: $(HANDOFF_DIR)/cody_lss.lef $(HANDOFF_DIR)/cody_lss_slow.lib
+	scripts/test_handoff.sh $(MAKE) $(HANDOFF_DIR)
+
+# the top's port tables for the integration notes, from the routed DEF of
+# the run named by RUN
+port-tables: $(ROUTED)/cody_lss/8_final.odb
+	test -n "$(RUN)" || { echo "port-tables: name the run of the DEF, as in make port-tables RUN=T8"; exit 1; }
+	$(PYTHON) scripts/port_tables.py $(ROUTED)/cody_lss/8_final.def --run $(RUN) \
+	    --bus doc/integration_bus_pins.rst --ports doc/integration_ports.rst
+
 # every check of the project's own with its self-test; any failure fails the run
 OWN_CHECKS := scan-shift scan-shift-selftest reset-check reset-check-selftest bank-latency bank-latency-selftest \
     bus-latency bus-latency-selftest rules rules-selftest flat-timing flat-timing-selftest
@@ -314,7 +413,8 @@ signoff: build/lss_part/8_final.gds build/cody_lss/8_final.gds
 .PHONY: all part top synth floorplan pdn place route gds abstract signoff clean verify early rules rules-selftest \
     equiv ci ci-partition ci-top FORCE scan-shift scan-shift-lss_part scan-shift-cody_lss scan-shift-selftest reset-check \
     reset-check-selftest bank-latency bank-latency-selftest bus-latency bus-latency-selftest checks \
-    flat-timing flat-timing-slow flat-timing-fast flat-timing-selftest power-sources layout checks-ci checks-selftest
+    flat-timing flat-timing-slow flat-timing-fast flat-timing-selftest power-sources layout checks-ci checks-selftest \
+    handoff handoff-check handoff-selftest port-tables
 all: part top
 part: build/lss_part/4_place.odb abstract
 top: build/cody_lss/4_place.odb

@@ -1,0 +1,37 @@
+#!/bin/bash
+# The hand-off read-back must fail on an abstract cut off halfway, on a slow
+# timing view cut off halfway and on a missing parasitics file.
+set -u
+make=$1
+handoff=$2
+work=$handoff/selftest
+rm -rf "$work"
+mkdir -p "$work"
+status=0
+
+half() {
+    head -n $(( $(wc -l < "$1") / 2 )) "$1" > "$2"
+}
+expect_failure() {
+    local name=$1 pattern=$2
+    shift 2
+    "$@" > "$work/$name.log" 2>&1
+    if [ $? -ne 0 ] && grep -q "$pattern" "$work/$name.log"; then
+        echo "PASS  handoff selftest: $name fails"
+    else
+        echo "FAIL  handoff selftest: $name did not fail"
+        status=1
+    fi
+}
+
+half "$handoff/cody_lss.lef" "$work/truncated.lef"
+expect_failure truncated_lef '^FAIL  handoff/lef' \
+    $make handoff-check-views HANDOFF_CHECK_DIR="$work" HANDOFF_LEF="$work/truncated.lef"
+
+half "$handoff/cody_lss_slow.lib" "$work/cody_lss_slow.lib"
+expect_failure truncated_lib '^FAIL  handoff/cody_lss_slow' \
+    $make handoff-check-views HANDOFF_CHECK_DIR="$work" HANDOFF_LIBS="$work/cody_lss_slow.lib"
+
+expect_failure missing_spef '^FAIL  handoff/func/slow/inputs' \
+    $make handoff-check-top-func-slow HANDOFF_CHECK_DIR="$work" HANDOFF_SPEF_DIR="$work"
+exit $status
