@@ -32,4 +32,30 @@ foreach name {VDD VSS} {
     }
 }
 
-write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/cody_lss.lef
+set abstract $::env(HANDOFF_DIR)/cody_lss.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+
+# M8 and M9 hold nothing but the supply straps, which are pins, so they are
+# left open for the chip's grid and bumps rather than blocked over the die
+set file [open $abstract]
+set lines [split [read $file] \n]
+close $file
+set kept {}
+set inside 0
+set skip 0
+foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+        set inside 0
+    }
+    if {$inside && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set skip [expr {$layer in {M8 M9}}]
+    }
+    if {!($inside && $skip)} {
+        lappend kept $line
+    }
+}
+set file [open $abstract w]
+puts -nonewline $file [join $kept \n]
+close $file

@@ -39,6 +39,23 @@ foreach object [concat [get_fanin -to $ram_inputs -startpoints_only -flat] \
 set names [lsort [lsearch -all -inline -not [dict keys $estimated] {*[[]*}]]
 puts "[llength $names] ports and buses on paths through the line cache macros: $names"
 
+# the path between registers that sets the view's minimum period
+set worst [lindex [find_timing_paths -path_delay max -from [all_registers -clock_pins] \
+    -to [all_registers -data_pins]] 0]
+set period_through_ram 0
+foreach point [get_property $worst points] {
+    set instance [get_property [get_property $point pin] instance]
+    if {$instance ne "" && [get_property $instance ref_name] eq "fakeram7_256x256"} {
+        set period_through_ram 1
+    }
+}
+puts [format "minimum period from %s to %s, slack %.1f ps, %s a line cache macro" \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]] \
+    [get_property $worst slack] [expr {$period_through_ram ? "through" : "not through"}]]
+if {$period_through_ram} {
+    dict set estimated clk 1
+}
+
 # The line cache macros have a typical view only, so the arcs through them
 # are estimates at every corner. The library's comment and a comment at
 # each such pin and bus say so.
@@ -46,10 +63,11 @@ set file [open $library]
 set text [read $file]
 close $file
 if {[dict size $estimated]} {
-    set note "Arcs of the ports marked in comments pass a line cache macro (fakeram7_256x256),\
+    set note "Arcs of the pins marked in comments pass a line cache macro (fakeram7_256x256),\
         whose only view is typical, derated by 10%: they are estimates."
 } else {
-    set note "No port's arcs pass a line cache macro."
+    set note "No arc passes a line cache macro (fakeram7_256x256, typical view only): every port\
+        is registered ahead of and behind the macros, and the minimum period is set elsewhere."
 }
 set marked {}
 foreach line [split $text \n] {

@@ -46,5 +46,9 @@ foreach corner $corners {
         [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
     puts $line
     puts $figures $line
+    set line [format "%s %s arrival clk %.1f ctrl_clk %.1f" $mode $corner \
+        [mean_clock_arrival clk $corner] [mean_clock_arrival ctrl_clk $corner]]
+    puts $line
+    puts $figures $line
 }
 close $figures

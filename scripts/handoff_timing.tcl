@@ -7,16 +7,17 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set tolerance $::env(TOLERANCE)
+set flat [expr {[info exists ::env(PART_NETLIST)] && $::env(PART_NETLIST) ne ""}]
+set scope [expr {$flat ? "flat" : "top"}]
 set failed 0
 proc result {ok name text} {
     global failed
     if {!$ok} {
         set failed 1
     }
-    puts [format "%s  handoff/%s/%s/%s: %s" [expr {$ok ? "PASS" : "FAIL"}] $::mode $::corner $name $text]
+    puts [format "%s  handoff/%s/%s/%s/%s: %s" [expr {$ok ? "PASS" : "FAIL"}] $::scope $::mode $::corner $name $text]
 }
 
-set flat [expr {[info exists ::env(PART_NETLIST)] && $::env(PART_NETLIST) ne ""}]
 set inputs [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(SDC)]
 if {$flat} {
     lappend inputs $::env(PART_NETLIST) $::env(PART_SPEF)
@@ -63,10 +64,21 @@ result [expr {$unannotated == 0}] parasitics "$unannotated nets without parasiti
 
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "handoff %s %s %s: setup slack %.1f, hold slack %.1f ps" [expr {$flat ? "flat" : "top"}] \
-    $mode $corner $setup $hold]
+puts [format "handoff %s %s %s: setup slack %.1f, hold slack %.1f ps" $scope $mode $corner $setup $hold]
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
+
+# paths between clk and ctrl_clk, which any skew between the two clock
+# ports at the boundary adds to
+foreach {from to} {clk ctrl_clk ctrl_clk clk} {
+    foreach side {max min} {
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side]
+        if {[llength $paths]} {
+            puts [format "handoff %s %s %s: %s to %s, %s slack %.1f ps" $scope $mode $corner $from $to \
+                [expr {$side eq "max" ? "setup" : "hold"}] [get_property [lindex $paths 0] slack]]
+        }
+    }
+}
 
 # figures to reproduce: name, expected, measured
 proc compare {source name expected measured} {

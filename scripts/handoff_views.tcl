@@ -62,7 +62,9 @@ set obstructions {}
 foreach box [$master getObstructions] {
     dict set obstructions [[$box getTechLayer] getName] 1
 }
-result [expr {[dict size $obstructions] > 0}] lef/obstructions "on [lsort [dict keys $obstructions]]"
+set blocked [lsort [dict keys $obstructions]]
+set routing [lsearch -all -inline -regexp $blocked {^M[1-9]$}]
+result [expr {$routing eq {M1 M2 M3 M4 M5 M6 M7}}] lef/obstructions "on [expr {[llength $blocked] ? $blocked : {no layer}}]"
 set expected [lsort [split [string trim $::env(PORTS)]]]
 set signals [lsort $signals]
 result [expr {$signals eq $expected}] lef/pins "[llength $signals] signal pins, [llength $expected] ports in the netlist"

@@ -26,12 +26,12 @@ expect_failure() {
 
 half "$handoff/cody_lss.lef" "$work/truncated.lef"
 expect_failure truncated_lef '^FAIL  handoff/lef' \
-    $make handoff-check-views HANDOFF_CHECK_DIR="$work" HANDOFF_LEF="$work/truncated.lef"
+    $make handoff-check-views HANDOFF_CHECK_DIR="$work/truncated_lef" HANDOFF_LEF="$work/truncated.lef"
 
 half "$handoff/cody_lss_slow.lib" "$work/cody_lss_slow.lib"
 expect_failure truncated_lib '^FAIL  handoff/cody_lss_slow' \
-    $make handoff-check-views HANDOFF_CHECK_DIR="$work" HANDOFF_LIBS="$work/cody_lss_slow.lib"
+    $make handoff-check-views HANDOFF_CHECK_DIR="$work/truncated_lib" HANDOFF_LIBS="$work/cody_lss_slow.lib"
 
-expect_failure missing_spef '^FAIL  handoff/func/slow/inputs' \
-    $make handoff-check-top-func-slow HANDOFF_CHECK_DIR="$work" HANDOFF_SPEF_DIR="$work"
+expect_failure missing_spef '^FAIL  handoff/top/func/slow/inputs' \
+    $make handoff-check-top-func-slow HANDOFF_CHECK_DIR="$work/missing_spef" HANDOFF_SPEF_DIR="$work"
 exit $status
