@@ -323,15 +323,21 @@ $(HANDOFF_DIR)/cody_lss_%.sdc: $(ROUTED)/cody_lss/8_final.odb $(ROUTED)/lss_part
 	    FAST_LIBS="$(call handoff_libs,fast)" MODE=$* \
 	    $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/cody_lss_$*_sdc.log 2>&1
 
-# read-back: the layout tool takes the abstract and the timing views; the
-# timer takes netlist, parasitics and constraints of each mode and corner
+# read-back: KLayout takes the GDS, the layout tool the abstract and the
+# timing views, and the timer netlist, parasitics and constraints of each mode and corner
 # with the partitions by their views, and once flat at each corner
 handoff_report = status=$$?; grep -E '^(PASS|FAIL)  handoff' $(1); exit $$status
 handoff_timing = MODE=$(1) CORNER=$(2) TOLERANCE=$(HANDOFF_TOLERANCE) TOP_NETLIST=$(HANDOFF_DIR)/cody_lss.v \
     TOP_SPEF=$(HANDOFF_SPEF_DIR)/cody_lss_$(2).spef SDC=$(HANDOFF_DIR)/cody_lss_$(1).sdc
-HANDOFF_CHECKS := views $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=top-$(mode)-%)) \
+HANDOFF_CHECKS := gds views $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=top-$(mode)-%)) \
     $(HANDOFF_CORNERS:%=flat-func-%)
 handoff-check: $(HANDOFF_CHECKS:%=handoff-check-%)
+HANDOFF_GDS ?= $(HANDOFF_DIR)/cody_lss.gds
+handoff-check-gds:
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	$(KLAYOUT_PYTHON) scripts/handoff_gds.py $(HANDOFF_GDS) \
+	    $$($(PYTHON) scripts/port_tables.py $(ROUTED)/cody_lss/8_final.def --outline) > $(HANDOFF_CHECK_DIR)/gds.log 2>&1; \
+	    $(call handoff_report,$(HANDOFF_CHECK_DIR)/gds.log)
 handoff-check-views:
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	HANDOFF_LEF="$(HANDOFF_LEF)" HANDOFF_LIBS="$(HANDOFF_LIBS)" \
@@ -356,9 +362,9 @@ handoff-check-flat-%:
 	    $(LAYOUT) scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/flat_$*.log 2>&1; \
 	    $(call handoff_report,$(HANDOFF_CHECK_DIR)/flat_$*.log)
 
-# the read-back must fail on a truncated abstract, a truncated timing view
-# and a missing parasitics file
-handoff-selftest: $(HANDOFF_DIR)/cody_lss.lef $(HANDOFF_DIR)/cody_lss_slow.lib
+# the read-back must fail on a truncated GDS, abstract or timing view and
+# on a missing parasitics file
+handoff-selftest: $(HANDOFF_DIR)/cody_lss.gds $(HANDOFF_DIR)/cody_lss.lef $(HANDOFF_DIR)/cody_lss_slow.lib
 	scripts/test_handoff.sh $(MAKE) $(HANDOFF_DIR)
 
 # the top's port tables for the integration notes, from the routed DEF of

@@ -1,6 +1,6 @@
 #!/bin/bash
-# The hand-off read-back must fail on an abstract cut off halfway, on a slow
-# timing view cut off halfway and on a missing parasitics file.
+# The hand-off read-back must fail on a GDS, an abstract and a slow timing
+# view cut off halfway, and on a missing parasitics file.
 set -u
 make=$1
 handoff=$2
@@ -23,6 +23,10 @@ expect_failure() {
         status=1
     fi
 }
+
+head -c $(( $(stat -c %s "$handoff/cody_lss.gds") / 2 )) "$handoff/cody_lss.gds" > "$work/truncated.gds"
+expect_failure truncated_gds '^FAIL  handoff/gds' \
+    $make handoff-check-gds HANDOFF_CHECK_DIR="$work/truncated_gds" HANDOFF_GDS="$work/truncated.gds"
 
 half "$handoff/cody_lss.lef" "$work/truncated.lef"
 expect_failure truncated_lef '^FAIL  handoff/lef' \
