@@ -104,6 +104,8 @@ def bus_tables(die, pins, path, run):
     parts = [origin(path, run)]
     for prefix, edge in (("npu_w_", "west"), ("npu_e_", "east")):
         group = sorted((pin for pin in pins if pin.name.startswith(prefix)), key=bit_order)
+        if not group:
+            sys.exit("port_tables: no %s pins in %s" % (prefix, path))
         wrong = [pin.name for pin in group if side(pin, die) != edge]
         if wrong:
             sys.exit("port_tables: %d %s pins are not on the %s edge: %s" % (len(wrong), prefix, edge, wrong[:4]))
