@@ -270,7 +270,9 @@ power-sources: build/cody_lss/$(FLAT_STAGE).odb
 	$(PYTHON) scripts/bump_sources.py build/cody_lss/$(FLAT_STAGE).def signoff/cody_lss.power.toml
 
 # hand-off set of the top for chip integration, from the routed levels in
-# ROUTED, each view read back by the tool that would consume it
+# ROUTED, each view read back by the tool that would consume it. The checks
+# read ROUTED again for the flow's figures and the port list, so a build
+# that is still being written must be copied first and named as ROUTED.
 ROUTED ?= build
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOLERANCE ?= 5
