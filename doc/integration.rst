@@ -140,7 +140,7 @@ load.
 The pins of the north and south edges lie on M7 within 100 um (north) and
 120 um (south) of the middle of the edge. The through-bus pins lie on M4
 and M6 within 40 um of the middle of the gap row that the bus crosses
-(151.4 to 183.1 um from the south edge in run H1). The table below gives
+(151.4 to 183.1 um from the south edge in run H2). The table below gives
 every port's edge, layers and span.
 
 .. include:: integration_ports.rst
@@ -159,8 +159,9 @@ and from the east edge, so each of the three hops is about 155 um. The bus
 has its own synchronous reset, ``npu_w_rst_n``, which clears only the
 stations' valid bits, and no other reset of the macro touches it.
 
-Both ends carry a budget of 285 ps, so the chip's wire from its register to
-``npu_w_`` and from ``npu_e_`` to the NPU's register may take 285 ps at SS.
+Both ends carry a budget of 285 ps, so the chip's path from its register to
+``npu_w_``, and from ``npu_e_`` to the NPU's register with that register's
+setup, may take 285 ps at SS.
 The NPU owner needs the pin order below, bit by bit.
 
 .. include:: integration_bus_pins.rst
@@ -309,7 +310,7 @@ pins                        north and south on M7, west and east on M4 and M6
 Timing figures
 ==============
 
-The figures below are those of run H1 (``runs/handoff.rst``), which read
+The figures below are those of run H2 (``runs/handoff.rst``), which read
 back the hand-off views of a routed top that is not signed off. Its setup
 slack at SS is negative, so they show where the macro stands and are not
 limits for the chip. The slacks are the timer's, read from the hand-off
@@ -320,28 +321,31 @@ tool's, from the session that wrote the constraints.
 ======================================  ==========  ==========  ==========
 Figure (functional mode)                SS          TT          FF
 ======================================  ==========  ==========  ==========
-mean arrival of ``clk`` at registers    479.8 ps    368.9 ps    306.3 ps
-mean arrival of ``ctrl_clk``            516.5 ps    380.0 ps    299.6 ps
-setup slack, top                        -88.6 ps    82.5 ps     142.6 ps
-hold slack, top                         11.9 ps     15.4 ps     10.1 ps
-setup slack, flat                       -89.0 ps    82.0 ps     142.3 ps
-hold slack, flat                        12.1 ps     9.8 ps      4.3 ps
-``clk`` to ``ctrl_clk``, setup slack    326.1 ps    421.0 ps    467.7 ps
-``clk`` to ``ctrl_clk``, hold slack     11.9 ps     15.4 ps     22.7 ps
-``ctrl_clk`` to ``clk``, setup slack    -88.6 ps    156.5 ps    297.5 ps
-``ctrl_clk`` to ``clk``, hold slack     237.6 ps    153.2 ps    97.4 ps
+mean arrival of ``clk`` at registers    480.7 ps    369.8 ps    307.2 ps
+mean arrival of ``ctrl_clk``            516.6 ps    380.1 ps    299.6 ps
+setup slack, top                        -11.4 ps    95.6 ps     150.8 ps
+hold slack, top                         12.9 ps     15.6 ps     10.1 ps
+setup slack, flat                       -11.9 ps    95.2 ps     150.5 ps
+hold slack, flat                        13.0 ps     9.8 ps      4.3 ps
+``clk`` to ``ctrl_clk``, setup slack    325.0 ps    419.8 ps    467.1 ps
+``clk`` to ``ctrl_clk``, hold slack     12.9 ps     16.5 ps     23.8 ps
+``ctrl_clk`` to ``clk``, setup slack    9.3 ps      223.2 ps    340.0 ps
+``ctrl_clk`` to ``clk``, hold slack     133.8 ps    70.3 ps     31.9 ps
 ======================================  ==========  ==========  ==========
 
-The flat hold slack at FF is lower than the top's because it includes the
-partition's own paths, whose worst hold is 4.3 ps at FF. The arrivals are
-those at which the port budgets count, so a chip register that talks to a
-``clk`` port should see its clock edge 479.8 ps after the edge at the
-``clk`` port at SS. An earlier or a later edge there moves time between the
-chip's budget and the macro's.
+The worst setup path at SS runs from ``ctrl_rst_n`` to the first flop of
+its synchronizer, under the one-cycle bound on that wire. The flat hold
+slack at FF is lower than the top's because it includes the partition's own
+paths, whose worst hold is 4.3 ps at FF. The arrivals are those at which
+the port budgets count, so a chip register that talks to a ``clk`` port
+should see its clock edge 480.7 ps after the edge at the ``clk`` port at
+SS. An earlier or a later edge there moves time between the chip's budget
+and the macro's.
 
-The timing views contain no arc that passes a line cache macro, because
-every port is registered ahead of and behind the macros and the minimum
-period of the view comes from a path between the register slave and the
-dispatch. Each view's library comment says so, and a view written from a
-layout in which that changes marks the affected pins as estimates, since
-the macros' only timing view is typical.
+No port's arc in the timing views passes a line cache macro, because every
+port is registered ahead of and behind the macros. The minimum period of
+each view does pass one: at SS it is set by the path from a crossbar queue
+register into the address of ``u_bank0.u_low.u_macro`` (2.4 ps of slack in
+the view's session). The macros' only timing view is typical, so the views
+mark the ``clk`` pin's arcs as estimates in a comment, and the library's
+comment says so.
