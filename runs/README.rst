@@ -60,10 +60,14 @@ T5     cody_lss  no hold repair at GR        -48.0     -0.55     -14.3      78  
 T6     cody_lss  T5 and new M8/M9 straps     n/a       n/a       n/a        121       16,343  n/a        top route
 T7     cody_lss  new straps, density 0.65    n/a       n/a       n/a        157       12,200  n/a        top route
 T8     cody_lss  density 0.60, ECO stage     -3.1      -0.012    +5.1       43        4       110,050    top route
+H1     cody_lss  hand-off views read back    -88.6     n/a       +10.1      n/a       n/a     n/a        hand-off
+H2     cody_lss  hand-off views read back    -11.4     n/a       +10.1      n/a       n/a     n/a        hand-off
 =====  ========  ==========================  ========  ========  =========  ========  ======  =========  ========================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.
 T4's slack is the sign-off command's (a run of its slack check alone); T5's
 is the layout tool's extraction of its route with violations, and T8's the
 layout tool's extraction after the ECO stage, until its whole sign-off run
-gives its own (top route record).
+gives its own (top route record). H1 and H2 give the timer's read-back of
+the hand-off views of two later top layouts, whose flow runs have no rows
+yet, with the partitions by their timing views.
