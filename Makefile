@@ -386,7 +386,7 @@ checks:
 slack-%: build/%/8_final.odb
 	$(SIGNOFF) run signoff/$*.toml --only slack,electrical --out build/signoff/$*.slack
 signoff-%: build/%/8_final.gds
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*.full
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$*.full
 
 # CI runs each own check through own_check.sh, which counts a failure as open
 # only while signoff/pending lists the check with its figure
