@@ -21,6 +21,7 @@ def main():
     design, picture, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
     options = db.LoadLayoutOptions()
     options.lefdef_config.lef_files = lefs
+    options.lefdef_config.read_lef_with_def = False
     options.lefdef_config.produce_cell_outlines = True
     options.lefdef_config.produce_obstructions = True
     options.lefdef_config.macro_resolution_mode = 1
