@@ -2,7 +2,7 @@
 cody-lss integration notes
 ==========================
 
-``cody_lss`` is delivered as one hard macro of 466.56 x 334.80 um in ASAP7,
+``cody_lss`` is delivered as one hard macro of 475.20 x 334.80 um in ASAP7,
 closed at 1.4 GHz. It contains four placed copies of the hardened partition
 ``lss_part``, the line cache of 16 ``fakeram7_256x256`` macros, the crossbar,
 the streams, the NoC read master, the register slave and the two stations of
@@ -140,7 +140,7 @@ load.
 The pins of the north and south edges lie on M7 within 100 um (north) and
 120 um (south) of the middle of the edge. The through-bus pins lie on M4
 and M6 within 40 um of the middle of the gap row that the bus crosses
-(151.4 to 183.1 um from the south edge in run H2). The table below gives
+(151.4 to 183.1 um from the south edge in run T10). The table below gives
 every port's edge, layers and span.
 
 .. include:: integration_ports.rst
@@ -285,7 +285,7 @@ estimates.
 Floorplan
 =========
 
-The die is 466.56 x 334.80 um, long east to west, with a margin of 1.08 um
+The die is 475.20 x 334.80 um, long east to west, with a margin of 1.08 um
 between the die's edge and the rows. It stands in three bands: the partitions
 ``u_part0`` and ``u_part1`` in the north, the line cache in two bank rows
 with the through-bus's gap row between them in the middle, and ``u_part2``
@@ -295,7 +295,7 @@ through the middle of the middle band.
 ==========================  ===========================================================
 Item                        Value
 ==========================  ===========================================================
-partitions                  226.8 x 64.8 um each, 10.8 um apart east to west
+partitions                  231.12 x 64.8 um each, 10.8 um apart east to west
 channel between partitions  no rows and no cells, so that nothing is placed where only
                             the die's edge could reach it
 line cache macros           33.25 x 84 um, a halo of 1.0 um for taps and the macro grid
@@ -311,7 +311,10 @@ Timing figures
 ==============
 
 The figures below are those of run H2 (``runs/handoff.rst``), which read
-back the hand-off views of a routed top that is not signed off. Its setup
+back the hand-off views of T9b, a routed top that is not signed off and
+that precedes the registered NoC read channel and the held-tap partition.
+Run H3 on the final layout (T10) failed its read-back on six slack
+comparisons (hand-off run record), so its figures are not given here. Its setup
 slack at SS is negative, so they show where the macro stands and are not
 limits for the chip. The slacks are the timer's, read from the hand-off
 files with the partitions by their timing views (top) or by their netlist

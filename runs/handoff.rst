@@ -110,6 +110,38 @@ hold at FF with the flow can have read the new log, and both tops give
 10.1 ps there. The Makefile now says that ``ROUTED`` must hold still, and
 H2 ran on a copy.
 
+H3, the hand-off of T10
+=======================
+
+H3 ran ``make handoff`` at three threads on the build of T10 and R8 (top
+DEF sha256 ``898d91246e65``), while both levels' whole sign-off runs went
+on beside it, in 23 minutes. Every view was written and read: GDS, abstract
+(475.200 x 334.800 um, 2,049 signal pins, supply pins on M8 and M9), the
+three timing views, netlists and SPEF. The target failed on six of its
+slack comparisons:
+
+.. code-block:: text
+
+   PASS  handoff/top/func/slow/flow/setup: 1.4 ps against 1.2 ps, 0.2 ps apart (at most 5)
+   PASS  handoff/top/func/slow/flow/hold: 21.0 ps against 21.1 ps, 0.1 ps apart (at most 5)
+   FAIL  handoff/top/func/slow/writer/setup: 1.4 ps against -11.2 ps, 12.6 ps apart (at most 5)
+   FAIL  handoff/top/func/typical/writer/setup: 123.4 ps against 110.1 ps, 13.3 ps apart (at most 5)
+   FAIL  handoff/top/func/fast/writer/setup: 179.4 ps against 169.7 ps, 9.7 ps apart (at most 5)
+   FAIL  handoff/top/func/fast/flow/hold: 0.9 ps against 10.0 ps, 9.1 ps apart (at most 5)
+   FAIL  handoff/top/shift/typical/writer/hold: 14.5 ps against 8.4 ps, 6.1 ps apart (at most 5)
+   FAIL  handoff/top/shift/fast/writer/hold: 10.1 ps against 0.7 ps, 9.4 ps apart (at most 5)
+
+At SS the read-back reproduces the flow's final slack within 0.2 ps. The
+session that writes the constraints is the odd one for setup (-11.2 ps at
+SS, where the flow and the read-back agree on +1.2 and +1.4 ps), and its
+shift-mode hold figures equal its functional ones, which suggests that it
+reports the functional mode for both. Hold at FF in the functional mode is
+0.9 ps in the read-back against 10.0 ps in the flow: the hand-off
+constraints hold the port budgets to one reference register for all
+corners, and at FF that costs the through-bus inputs about 9 ps. Neither
+cause was traced further in this session, so ``make handoff`` fails on T10
+and the integration notes' timing table keeps H2's figures with that note.
+
 Not checked
 ===========
 
