@@ -202,6 +202,38 @@ into a procedure, the hold repair at global route behind a setting, the
 final stage reading the routed layout by name) gave the same DEF, netlist,
 LEF and timing views, byte for byte apart from the tool's stamp lines.
 
+R7 and R8, the grid halo and held taps
+======================================
+
+R7 is R6's RTL with the register files' macro grid at a halo of 1 um on
+every side (``flow/lss_part/pdn.tcl``). At 2 um the macro grid cut the
+core's M5 strap that runs beside the output buffer's register file, where
+the drop is highest, and 1 um keeps it. R7 was routed by ``make`` at eight
+threads on commit ``51fb83b`` (0 router violations, flow setup +10.1 ps at
+SS, hold +4.3 ps at FF), and the sign-off command's drop check alone
+(``--only ir``) read:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1221 s
+           note: static, with ideal supplies: VDD over its 12 pin shapes on M6; VSS over its 12 pin shapes on M6
+   drop/VDD: 0.77386 % (at most 1), 5.42 mV at clkbuf_memory5795 (79.974, 61.83)
+   drop/VSS: 0.78486 % (at most 1), 5.49 mV at clkbuf_memory5795 (79.974, 61.56)
+
+The note is the key to the top's drop (top route record): the analysis
+feeds a level at its pin shapes. The partition's abstract now carries its
+supply strips cut at the M5 pitch.
+
+R8 is the held-tap RTL (held taps run record). Synthesis gave 58,551 cells
+(10,236 registers, 8,859.1 um2), and the outline, derived at 62%
+utilization from the synthesized area, grew from 226.80 to
+231.12 x 64.80 um. The flow at eight threads on commit ``3943791`` routed
+with 0 violations, setup +12.7 ps at SS and hold +4.2 ps at FF on its own
+extraction; the routed partition holds 69,037 cells without fill, 4,012 of
+them hold buffers.
+
+R8_RUN
+
 Not done
 ========
 

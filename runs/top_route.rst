@@ -201,15 +201,75 @@ crossbar column; the cause was not analysed in this session. Flat timing
 over both levels on the flow's extraction (own check): setup +2.4 ps and
 hold +11.3 ps at SS, hold +2.9 ps at FF.
 
+Supply pins, bank spacing and the NoC inputs (T9 to T10)
+=======================================================
+
+The cause of T8's drop was read from the sign-off command's grid analysis
+of the partition, whose note says that it feeds a level "over its 12 pin
+shapes on M6". The abstract wrote each of the partition's M6 straps as one
+pin shape 227 um long, so the top's analysis put each strap's whole current
+into one point at its middle, and the drop gathered inside u_part1 and
+u_part3. The partition's LEF now has its supply strips cut into abutting
+pieces at the M5 strap pitch (``scripts/segment_supply_pins.py``, 528
+pieces a rail); the metal is unchanged. The four spacing faults between
+abutting bank macros are gone: the banks stand the M4 wide-metal spacing
+apart (0.072 um, read from the technology by query). The NoC reset is taken
+into one register at the north edge, and then, after T9b, the whole read
+channel as well (below).
+
+T9 (commit ``51fb83b``, partition R7) routed clean, but the sign-off
+command's slack check (``--only slack,electrical``) failed setup:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.074819 ns, u_csr.waiting$_DFFE_PP_/QN to u_dispatch.state[0]$_DFFE_PP_/D;
+        94 of 40195 endpoints miss, by 1.906 ns in all
+   figures: setup_slack_ns=-0.074819 hold_slack_ns=0.007733
+
+The path holds eleven hold buffers (220 ps). The balance chain puts
+``ctrl_clk``'s registers at 550 ps at SS, and the dispatcher's register is
+clocked at 458 ps, so on the extracted layout the path needs no padding.
+The padding came from the hold repair at global route, whose estimate
+places ``clk``'s wire-dominated tree about 100 ps later than extraction
+does while ``ctrl_clk``'s chain of buffers barely moves. T9b leaves hold
+between the two clocks out of that repair (``flow/groute.tcl``) and mends
+it on the extracted layout in the ECO stage. That stage has had a hold
+margin of its own since T9 (10 ps, against 5 ps before), for the difference
+between the flow's extraction and sign-off's: T9's flow ended hold at
++10.1 ps at FF and sign-off read +7.7 ps.
+
+T9b then held 7,922 hold buffers from global route against 11,707, and the
+flow's worst path moved to the NoC's read valid input: ``noc_rvalid`` to
+the fill address enables, -8.3 ps at SS on the flow's extraction (TNS
+-128.8 ps), the same class as T8's reset. The read channel (handshake,
+data and response) is now registered at the port before the fill
+pointers, which costs 259 registers and one cycle from a beat to its bank.
+
+T10 is the top on the held-tap partition (R8), built by ``make`` at eight
+threads. The partition grew to 231.12 um, and with it the die to
+475.20 x 334.80 um (159,097 um2) against the goal of 157,000 at RTL freeze.
+
+=====  ==============================================  =========  ========  =====  ==================================
+Run    Change                                          GR hold    Overflow  DRC    After routing
+                                                       buffers
+=====  ==============================================  =========  ========  =====  ==================================
+T9     cut pins, bank gap, reset register, ECO 10 ps   11,707     44        0      sign-off -74.8 ps setup (94 ends),
+                                                                                   hold +7.7 ps
+T9b    no hold between clocks at global route          7,922      123       0      flow -8.3 ps setup, hold +10.1 ps
+T10    read channel registered, held-tap partition     6,275      30        0      flow +1.2 ps setup, hold +10.0 ps
+=====  ==============================================  =========  ========  =====  ==================================
+
+Cells without fill: T9 111,103, T9b 107,334, T10 105,842: 44,681 logic cells, 16,962 flops, 1,154 clock tree cells, 19,377 repair buffers, 14,114 hold buffers (6,275 of them from global route, 129 from the ECO stage, the rest from the clock stage), 9,534 taps and end caps and 20 macros, counted by instance name in the routed DEF.
+
+Whole sign-off run of T10
+=========================
+
+T10_RUN
+
 Not done
 ========
 
-The top is not signed off. Next, in order: the static drop (find why the
-partitions' share rose with the new M8/M9 straps: their M6 to M7 joins,
-the feed points, or the partitions' power taken at their pins), a site
-between neighbouring bank macros for the router's four spacing faults, and
-the 48 setup ends behind ``noc_rst_n`` (the ECO stage ended its rounds at
--3.1 ps on its own extraction for too little gain).
+NOT_DONE_TOP
 
 Whole sign-off run of T3
 ========================
