@@ -63,8 +63,14 @@ T5     cody_lss  no hold repair at GR        -48.0     -0.55     -14.3      78  
 T6     cody_lss  T5 and new M8/M9 straps     n/a       n/a       n/a        121       16,343  n/a        top route
 T7     cody_lss  new straps, density 0.65    n/a       n/a       n/a        157       12,200  n/a        top route
 T8     cody_lss  density 0.60, ECO stage     -3.1      -0.012    +5.1       43        4       110,050    top route
+R7     lss_part  halo 1 um, drop check only  n/a       n/a       n/a        n/a       0       n/a        partition route
+R8     lss_part  held taps, whole sign-off   +16.7     0         +4.9       12        0       69,037     partition route
+T9     cody_lss  cut pins, bank gap          -74.8     -1.906    +7.7       44        0       111,103    top route
+T9b    cody_lss  no cross-clock GR hold      n/a       n/a       n/a        123       0       107,334    top route
+T10    cody_lss  held-tap partition, whole   T10_WNS   T10_TNS   T10_HOLD   30        0       105,842    top route
 H1     cody_lss  hand-off views read back    -88.6     n/a       +10.1      n/a       n/a     n/a        hand-off
 H2     cody_lss  hand-off views read back    -11.4     n/a       +10.1      n/a       n/a     n/a        hand-off
+H3     cody_lss  hand-off of T10             n/a       n/a       n/a        n/a       n/a     n/a        hand-off
 =====  ========  ==========================  ========  ========  =========  ========  ======  =========  ========================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.

@@ -232,7 +232,33 @@ with 0 violations, setup +12.7 ps at SS and hold +4.2 ps at FF on its own
 extraction; the routed partition holds 69,037 cells without fill, 4,012 of
 them hold buffers.
 
-R8_RUN
+Its whole sign-off run (``make signoff-lss_part``, four jobs, with
+``--record``, ``build/signoff/lss_part.full``) passed every check but the
+static drop:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 711 s
+   PASS  mutants      2 of 2 items passed, 2423 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 12 (all): rtl/lss_held.v:64: g_lane[0].u_lane.u_held.pslot[0] stuck at 1 in 'pslot[n] == alloc_pslot'
+   FAIL  ir           0 of 2 items passed, 2438 s
+           fail drop/VDD: 1.0484 % (at most 1), 7.34 mV at clkbuf_memory5326 (81.702, 61.29)
+           fail drop/VSS: 1.1181 % (at most 1), 7.83 mV at clkbuf_memory5326 (81.702, 61.02)
+   SIGNOFF FAIL lss_part (not signed off): 26 passed; failed: ir
+   figures: synth_cells=58549 power_mw=53.068 setup_slack_ns=0.01674 hold_slack_ns=0.004934
+
+Setup is +16.7 ps at SS and hold +4.9 ps. The drop map of the run's
+voltage file (own reading, 10 x 8 um bins) is 1 to 2.5 mV over the
+partition but for one spot at x = 70 to 90 um in the top rows, 7.3 mV at
+worst, beside the score buffer's halo. There the core's M5 strap pair at
+x = 82.38 um stops at y = 61.1 and 61.5 um instead of running to the north
+edge as its neighbours do, so the top rows between x = 77 um and the macro
+are fed only from the strap pair 5.4 um to the west. Held taps widened the
+partition by 4.3 um and moved the register files 1.7 um east, which put
+more of those rows into that stretch. R9, a trial that is not part of the
+committed flow, runs the core's M5 straps at a 2.7 um pitch (record below
+when it has run).
 
 Not done
 ========
