@@ -7,7 +7,10 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# core grid, ending on M6 straps that the top's M7 straps join
+# core grid, ending on M6 straps that the top's M7 straps join. The M5
+# straps run at half the M6 pitch: beside a register file's halo a strap
+# pair can stop short of the north edge, and at 5.4 um the rows there were
+# fed from one side only (1.05% drop in R8).
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
