@@ -139,7 +139,7 @@ build/$(1)/7_route.odb: build/$(1)/7_route.inputs
 	    $$(LAYOUT) flow/route.tcl > build/$(1)/7_route.log 2>&1
 
 # the repair on extracted wires, for a level whose ROUTED_DB is 7_eco.odb
-build/$(1)/7_eco.inputs: build/$(1)/7_route.odb flow/corners.tcl $$(LAYOUT_HOOKS) flow/eco.tcl flow/report.tcl \
+build/$(1)/7_eco.inputs: build/$(1)/7_route.odb flow/corners.tcl $$(LAYOUT_HOOKS) $$(ECO_HOOKS) flow/eco.tcl flow/report.tcl \
         constraints/$(1).sdc FORCE
 	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE) $$($(1)_ROUTE) $$($(1)_ECO))
 build/$(1)/7_eco.odb: build/$(1)/7_eco.inputs

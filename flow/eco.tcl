@@ -13,7 +13,8 @@ noise_repair
 # undone. Hold is judged here on the extracted tree, with a margin of its
 # own for the difference between this extraction and sign-off's.
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-routed_repair $bottom $top $::env(ECO_HOLD_MARGIN) $reports/7_eco_drc.rpt
+source $::env(ECO_HOOKS)
+routed_repair_closing $bottom $top $::env(ECO_HOLD_MARGIN) $reports/7_eco_drc.rpt
 check_antennas -report_file $reports/7_eco_antennas.rpt
 
 write_db $level_dir/7_eco.odb
