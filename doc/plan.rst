@@ -614,8 +614,11 @@ is left free.
 Floorplan
 =========
 
-The die is 466.56 x 334.80 um (1.39 to 1), long east to west, in three bands.
-The figures are those of the floorplan scripts on the first placed netlist.
+The die is 475.20 x 334.80 um (1.42 to 1, 159,097 um2), long east to west, in
+three bands. The figures are those of the floorplan scripts on the netlist of
+run T11. The outline at RTL freeze was 466.56 x 334.80 um (156,203 um2), under
+the goal of 157,000 um2; held taps widened each partition by 4.32 um, and the
+die is 1.3% over that goal (pending list).
 
 ========  ===================================================================
 Band      Contents
@@ -648,16 +651,18 @@ held taps                        134 registers a lane (two entries of 38 bits,
                                  19 in the blend) and about 420 cells of compare,
                                  load and select logic: about 1,100 cells and
                                  160 um2 a partition at 0.143 um2 a cell
-partition core with held taps    8,344 um2 of cells (about 58,400 cells) over
-                                 0.62, plus 515 um2: 13,973 um2, still inside
-                                 the drawn 14,697 um2, which stays; 58.8% of
-                                 the outline less the register files. The
-                                 synthesis (S3) adds 1,401 cells and 174 um2,
-                                 which gives 14,000 um2 and 58.9%
+partition core with held taps    8,859 um2 of synthesized cells (58,549 cells,
+                                 S3 and R9) over 0.62, plus 515 um2: 14,804
+                                 um2, drawn as 231.12 x 64.8 um (14,977 um2),
+                                 which the floorplan script derives from the
+                                 netlist; the estimate above (8,344 um2) left
+                                 out the synthesis's repair of the new paths
 bank                             two 33.25 x 84 um macros facing across a 10 um
                                  logic column, 76.5 x 84 um
-middle band width                the core's width, 464.4 um: four banks at the
-                                 core's edges and a 156.2 um crossbar column
+middle band width                the core's width, 473.0 um: four banks at the
+                                 core's edges, each pair 0.072 um apart (the
+                                 M4 wide-metal spacing), and a 164.6 um
+                                 crossbar column
 gap row                          24 um: 514 through-bus wires on M4 and M6 at 60%
                                  use beside the stations' 1,030 flops
 middle band height               two bank rows, the gap row and two 5.4 um strips

@@ -256,9 +256,27 @@ x = 82.38 um stops at y = 61.1 and 61.5 um instead of running to the north
 edge as its neighbours do, so the top rows between x = 77 um and the macro
 are fed only from the strap pair 5.4 um to the west. Held taps widened the
 partition by 4.3 um and moved the register files 1.7 um east, which put
-more of those rows into that stretch. R9, a trial that is not part of the
-committed flow, runs the core's M5 straps at a 2.7 um pitch (record below
-when it has run).
+more of those rows into that stretch.
+
+R9 runs the core's M5 straps at a 2.7 um pitch, half that of M6, so that no
+row is fed from one side over more than 2.7 um. It was tried in a worktree
+from R8's placement database onwards (8 minutes at eight threads: 0 router
+violations, setup +13.4 ps at SS and hold +4.8 ps at FF on the flow's
+extraction; the LEF byte for byte that of R8), and its drop check alone
+read:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 638 s
+   drop/VDD: 0.61343 % (at most 1), 4.29 mV at _080692_ (81.648, 61.29)
+   drop/VSS: 0.60786 % (at most 1), 4.25 mV at clkbuf_memory5326 (81.702, 61.02)
+
+The pitch went into the flow on commit ``52e1311``, and ``make`` took
+R9's layout as it stood, since its stages' inputs matched. Its slow timing
+view, written again from R9's layout, differs from R8's, so the top was
+built again (T11, top route record).
+
+R9_RUN
 
 Not done
 ========

@@ -246,7 +246,7 @@ data and response) is now registered at the port before the fill
 pointers, which costs 259 registers and one cycle from a beat to its bank.
 
 T10 is the top on the held-tap partition (R8), built by ``make`` at eight
-threads. The partition grew to 231.12 um, and with it the die to
+threads on commit ``3943791``. The partition grew to 231.12 um, and with it the die to
 475.20 x 334.80 um (159,097 um2) against the goal of 157,000 at RTL freeze.
 
 =====  ==============================================  =========  ========  =====  ==================================
@@ -261,10 +261,16 @@ T10    read channel registered, held-tap partition     6,275      30        0   
 
 Cells without fill: T9 111,103, T9b 107,334, T10 105,842: 44,681 logic cells, 16,962 flops, 1,154 clock tree cells, 19,377 repair buffers, 14,114 hold buffers (6,275 of them from global route, 129 from the ECO stage, the rest from the clock stage), 9,534 taps and end caps and 20 macros, counted by instance name in the routed DEF.
 
-Whole sign-off run of T10
+T10's whole sign-off run (``make signoff-cody_lss``, six jobs) passed the
+checks it reached in 47 minutes (lock, size, structure, design, bench,
+coverage, equiv, rtl, placement, crossings, grid, gatesim, macros and lvs)
+and was stopped then, because R9 replaced R8 and the top had to be built
+again. T11 is the same top on R9's views, from commit ``52e1311``.
+
+Whole sign-off run of T11
 =========================
 
-T10_RUN
+T11_RUN
 
 Not done
 ========
