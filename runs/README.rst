@@ -68,8 +68,8 @@ R8     lss_part  held taps, whole sign-off   +16.7     0         +4.9       12  
 T9     cody_lss  cut pins, bank gap          -74.8     -1.906    +7.7       44        0       111,103    top route
 T9b    cody_lss  no cross-clock GR hold      n/a       n/a       n/a        123       0       107,334    top route
 T10    cody_lss  held-tap partition (R8)     n/a       n/a       n/a        30        0       105,842    top route
-R9     lss_part  M5 at 2.7 um, whole run     R9_WNS    R9_TNS    R9_HOLD    26        0       69,735     partition route
-T11    cody_lss  top on R9, whole run        T11_WNS   T11_TNS   T11_HOLD   T11_OVF   T11_DRC T11_CELLS  top route
+R9     lss_part  M5 at 2.7 um, whole run     +16.5     0         +4.6       26        0       68,011     partition route
+T11    cody_lss  top on R9, ECO stage        n/a       n/a       n/a        44        0       n/a        top route
 H1     cody_lss  hand-off views read back    -88.6     n/a       +10.1      n/a       n/a     n/a        hand-off
 H2     cody_lss  hand-off views read back    -11.4     n/a       +10.1      n/a       n/a     n/a        hand-off
 H3     cody_lss  hand-off of T10             n/a       n/a       n/a        n/a       n/a     n/a        hand-off

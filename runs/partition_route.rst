@@ -276,7 +276,27 @@ R9's layout as it stood, since its stages' inputs matched. Its slow timing
 view, written again from R9's layout, differs from R8's, so the top was
 built again (T11, top route record).
 
-R9_RUN
+R9's whole sign-off run (``make signoff-lss_part``, four jobs, with
+``--record``, ``build/signoff/lss_part.full``) ran twice. The first failed
+only on the pending row of R8's drop, which the run had read before the row
+was taken off the list; the second passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 958 s
+   PASS  ir           2 of 2 items passed, 1961 s
+   PASS  drc          3 of 3 items passed, 2261 s
+   PASS  mutants      2 of 2 items passed, 2443 s
+           note: survivor 12 (all): rtl/lss_held.v:64: g_lane[0].u_lane.u_held.pslot[0] stuck at 1 in 'pslot[n] == alloc_pslot'
+   SIGNOFF PASS lss_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: synth_cells=58549 placed_cells=68011 power_mw=52.872 setup_slack_ns=0.016539
+            hold_slack_ns=0.004608 ir_drop_pct=0.613 clock_skew_ns=0.0139 router_violations=0
+
+Setup is +16.5 ps at SS, hold +4.6 ps at FF, the drop 0.61% on both rails,
+power 52.9 mW at the workload's activity, 18.8% of the placed cells SLVT.
+The held-tap lookup's pixel-slot compare stuck at 1 survives the partition's
+own bench (28 of 30 over all modules); it changes only which taps are held
+within one pixel, which the bench sees only through the rate.
 
 Not done
 ========

@@ -267,15 +267,46 @@ coverage, equiv, rtl, placement, crossings, grid, gatesim, macros and lvs)
 and was stopped then, because R9 replaced R8 and the top had to be built
 again. T11 is the same top on R9's views, from commit ``52e1311``.
 
-Whole sign-off run of T11
-=========================
+T11
+===
 
-T11_RUN
+T11 built the top again from synthesis on R9's slow timing view, on the
+flow of commit ``52e1311``: 10,379 hold buffers at the clock stage and the
+global route (9,330 of them at global route, against T10's 6,275), an
+overflow of 44, and a detailed route with 0 violations. Extracted, the
+route missed setup by 40.4 ps (TNS -2.37 ns) and hold by 13.9 ps, and the
+ECO stage's rounds brought that to:
+
+.. code-block:: text
+
+   [INFO RCX-0910] Routed: setup slack -40.375, total -2365.350, hold slack -13.872
+   [INFO RCX-0911] Round 1 kept: setup slack -33.206, total -754.369, hold slack 7.356
+   [INFO RCX-0911] Round 3 kept: setup slack -9.286, total -28.516, hold slack 8.194
+   [INFO RCX-0911] Round 9 kept: setup slack -8.756, total -27.192, hold slack 8.256
+
+The last misses are the crossbar's return registers (``u_xbar.tap_data``),
+six endpoints, whose repairs the router undid round after round because
+their wires could not be placed in the crowded crossbar column
+("The route left 9949 more violation(s). Round these, 99 cell(s) are put
+back"). That first ECO run was stopped after nine rounds, and the stage
+now takes the repair's last gains too (shorter nets that go round, and
+later clocks for late registers; commit ``3f17b8a``). Its second run had
+reached the same -8.7 ps after ten rounds when this record was written, and
+was still running. T10, the same RTL on R8's timing view, had ended its ECO
+stage at +1.2 ps, so the miss comes from where the second placement put the
+crossbar's return path, not from the RTL.
 
 Not done
 ========
 
-NOT_DONE_TOP
+The top is not signed off. T11's ECO stage had not ended when this record
+was written, and no sign-off run of T11 has been made, so its slack,
+drop, DRC and the rest stand on the flow's figures and on T10's partial run.
+Open, in order: close the crossbar's return path of T11 (the ECO stage's
+last gains, or the return registers placed nearer the bank outputs), then
+T11's whole run; the top's static drop with the cut supply pins has not
+been measured by the sign-off command (T8 read 4.36% and 4.66% with whole
+strips); the die is 1.3% over its goal with held taps (pending list).
 
 Whole sign-off run of T3
 ========================
