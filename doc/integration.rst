@@ -273,12 +273,15 @@ top's grid down to a partition's M6 straps and 1.0% inside a partition.
 ================  ===========  ====================  ====================
 Level             Limit        VDD, measured         VSS, measured
 ================  ===========  ====================  ====================
-top               2.0%         FIGURE_IR_TOP_VDD     FIGURE_IR_TOP_VSS
-partition         1.0%         FIGURE_IR_PART_VDD    FIGURE_IR_PART_VSS
+top               2.0%         not measured          not measured
+partition         1.0%         0.61% (R9)            0.61% (R9)
 ================  ===========  ====================  ====================
 
-The measured drops come from the final sign-off run of each level, which
-fills the ``FIGURE_`` entries. The analysis takes 4 mW for each line cache
+The partition's drop is that of its signed-off run R9. The top's drop on
+the final layout has not been measured by the sign-off command: the last
+figure, 4.36% and 4.66% on T8, came from the partitions' supply pins drawn
+as whole strips, which the abstract now cuts at the M5 pitch (top route
+record). The analysis takes 4 mW for each line cache
 macro and 1.2 mW for each register file of a partition, which are
 estimates.
 
