@@ -290,18 +290,29 @@ their wires could not be placed in the crowded crossbar column
 ("The route left 9949 more violation(s). Round these, 99 cell(s) are put
 back"). That first ECO run was stopped after nine rounds, and the stage
 now takes the repair's last gains too (shorter nets that go round, and
-later clocks for late registers; commit ``3f17b8a``). Its second run had
-reached the same -8.7 ps after ten rounds when this record was written, and
-was still running. T10, the same RTL on R8's timing view, had ended its ECO
+later clocks for late registers; commit ``3f17b8a``). Its second run ended after
+fourteen rounds (the last undone) at -8.4 ps on three endpoints (TNS
+-10.3 ps), hold +8.3 ps at FF, 0 router violations:
+
+.. code-block:: text
+
+   [INFO RCX-0911] Round 12 kept: setup slack -8.462, total -10.557, hold slack 8.254
+   [INFO RCX-0912] Round 14 undone: most of its cells did not route and went back (RCX-0953)
+   [INFO RCX-0970] The rounds end short of the target (setup, hold), since round 14 was undone.
+   8_final slow: setup slack -8.4 TNS -10.3, hold slack 22.7 TNS 0.0 ps
+
+The worst path runs from bank 2's return valid register (``u_bank2.ret_valid``)
+to ``u_xbar.tap_data[1118]``, the valid's fan-out across the return data
+registers of the crossbar column. T10, the same RTL on R8's timing view, had ended its ECO
 stage at +1.2 ps, so the miss comes from where the second placement put the
 crossbar's return path, not from the RTL.
 
 Not done
 ========
 
-The top is not signed off. T11's ECO stage had not ended when this record
-was written, and no sign-off run of T11 has been made, so its slack,
-drop, DRC and the rest stand on the flow's figures and on T10's partial run.
+The top is not signed off. No whole sign-off run of T11 has been made, so
+its drop, DRC and the rest stand on the flow's figures and on T10's partial
+run.
 Open, in order: close the crossbar's return path of T11 (the ECO stage's
 last gains, or the return registers placed nearer the bank outputs), then
 T11's whole run; the top's static drop with the cut supply pins has not
