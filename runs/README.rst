@@ -11,8 +11,8 @@ and hold is the worst over SS, TT and FF. Overflow is that of global
 routing (for C8 and C9 a trial global route of the placement, without
 repair) and DRC the router's violations. Cells are those of the placed or
 routed netlist, taps and macros included, unless the stage is synthesis.
-T11's slack is the layout tool's own after its ECO stage, since no
-sign-off run of T11 was made. Each record names its commit.
+T11's figures come from the sign-off command's slack check alone, since no
+whole sign-off run of T11 was made. Each record names its commit.
 
 =====  ========  ==========================  ========  ========  =========  ========  ======  =========  ========================
 Run    Level     Stage reached               WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells      Record
@@ -70,7 +70,7 @@ T9     cody_lss  cut pins, bank gap          -74.8     -1.906    +7.7       44  
 T9b    cody_lss  no cross-clock GR hold      n/a       n/a       n/a        123       0       107,334    top route
 T10    cody_lss  held-tap partition (R8)     n/a       n/a       n/a        30        0       105,842    top route
 R9     lss_part  M5 at 2.7 um, whole run     +16.5     0         +4.6       26        0       68,011     partition route
-T11    cody_lss  top on R9, ECO stage        -8.4      -0.010    +8.3       44        0       n/a        top route
+T11    cody_lss  top on R9, slack check      -0.38     -0.001    +7.6       44        0       n/a        top route
 H1     cody_lss  hand-off views read back    -88.6     n/a       +10.1      n/a       n/a     n/a        hand-off
 H2     cody_lss  hand-off views read back    -11.4     n/a       +10.1      n/a       n/a     n/a        hand-off
 H3     cody_lss  hand-off of T10             n/a       n/a       n/a        n/a       n/a     n/a        hand-off

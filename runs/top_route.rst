@@ -303,7 +303,20 @@ fourteen rounds (the last undone) at -8.4 ps on three endpoints (TNS
 
 The worst path runs from bank 2's return valid register (``u_bank2.ret_valid``)
 to ``u_xbar.tap_data[1118]``, the valid's fan-out across the return data
-registers of the crossbar column. T10, the same RTL on R8's timing view, had ended its ECO
+registers of the crossbar column.
+
+The sign-off command's slack and electrical checks on T11
+(``--only slack,electrical``, eight jobs, ``build/signoff/cody_lss.t11slack``)
+find the crossbar's return paths met and miss by less than half a
+picosecond on a stream input:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1713 s
+   OPEN  slack        35 of 36 items passed, 1715 s
+           fail setup/func/SS: -0.000383 ns (at least 0), feat_tdata[198] to u_dispatch.buffer_data[198]$_DFFE_PP_/D;
+                3 of 40713 endpoints miss, by 0.000863 ns in all
+   figures: period_ns=0.714 setup_slack_ns=-0.000383 hold_slack_ns=0.007618 T10, the same RTL on R8's timing view, had ended its ECO
 stage at +1.2 ps, so the miss comes from where the second placement put the
 crossbar's return path, not from the RTL.
 
