@@ -249,18 +249,24 @@ def check_partition(design, report, sizes, synthesized):
             report.rule(f"macros/{inst}", ORIENT.get(place[2]) == expected[master] and design.core[3] - top < 0.5,
                         f"{ORIENT.get(place[2])}, top edge {design.core[3] - top:.2f} um below the core's")
     sides = defaultdict(list)
+    misplaced, off_layer = [], []
     for name, (layer, at) in design.pins.items():
         if name in ("VDD", "VSS") or not at:
             continue
         side = "south" if at[1] < 1 else "north" if at[1] > design.die[3] - 1 else "west" if at[0] < 1 else "east"
         sides[side].append(name)
-        if re.match(r"(req|tap)_", name) and (side != "south" or at[0] < 0.55 * width):
-            sides["misplaced"].append(name)
+        # in database units, since the pin placer may put a pin on the
+        # region's edge, which the floating-point product can miss by a hair
+        if re.match(r"(req|tap)_", name) and (
+                side != "south" or round(at[0] * design.units) < round(0.55 * width * design.units)):
+            misplaced.append(name)
         if layer != "M5":
-            sides["off_layer"].append(name)
-    report.rule("pins/south", set(sides) <= {"south"}, f"{len(sides['south'])} on the south edge")
-    report.rule("pins/requests", not sides["misplaced"], "request and return pins east of 55% of the width")
-    report.rule("pins/layer", not sides["off_layer"], "all on M5")
+            off_layer.append(name)
+    report.rule("pins/south", set(sides) <= {"south"}, f"{len(sides['south'])} on the south edge"
+                + "".join(f", {len(names)} on the {side}" for side, names in sides.items() if side != "south"))
+    report.rule("pins/requests", not misplaced, "request and return pins east of 55% of the width"
+                + (f"; not: {', '.join(misplaced[:5])}" if misplaced else ""))
+    report.rule("pins/layer", not off_layer, "all on M5" + (f"; not: {', '.join(off_layer[:5])}" if off_layer else ""))
 
 
 def check_top(design, report, sizes):
@@ -303,6 +309,7 @@ def check_top(design, report, sizes):
         report.rule("banks/rows", min(rows[b] for b in range(4)) > max(rows[b] for b in range(4, 8)),
                     "banks 0 to 3 north of banks 4 to 7")
     sides = defaultdict(list)
+    misplaced, off_layer = [], []
     for name, (layer, at) in design.pins.items():
         if name in ("VDD", "VSS") or not at:
             continue

@@ -2,7 +2,8 @@
 # The floorplan check must fail on a placed partition with a flipped
 # register file, a request pin moved north, one chain cut, two flops taken
 # out of another chain, SLVT for a third of its LVT cells and twice its
-# synthesized cells, and on a placed top with two partitions moved off their
+# synthesized cells; on a request pin one database unit west of the
+# requests' region (and not on one at its edge); and on a placed top with two partitions moved off their
 # channels and one partition chain cut at its pin.
 set -u
 placed=${1:-build/lss_part/4_place.def}
@@ -15,15 +16,31 @@ mkdir -p "$work"
 python3 - "$placed" "$synthesized" "$work" <<'PYTHON' || { echo "FAIL  no broken partition to test"; exit 1; }
 import re, sys
 text = open(sys.argv[1]).read()
+
+# req_bank[0] at the west edge of the requests' region, then a unit west of it
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+width = int(re.search(r"DIEAREA \( \d+ \d+ \) \( (\d+) \d+ \)", text)[1])
+edge = round(0.55 * width)
+for name, x in (("edge", edge), ("west", edge - 1)):
+    moved, count = re.subn(r"(- req_bank\[0\] \+ NET .*?PLACED \( )(\d+)", lambda m: m[1] + str(x), text, count=1,
+                           flags=re.S)
+    if not count:
+        sys.exit(1)
+    open(f"{sys.argv[3]}/part_{name}.def", "w").write(moved)
+
 text = re.sub(r"(- u_out_buf\.u_macro fakeregfile_128x64 \+ FIXED \( \d+ \d+ \) )FN", r"\1N", text, count=1)
 text = re.sub(r"(- req_valid\[0\] \+ NET .*?PLACED \( \d+ )(\d+)", lambda m: m[1] + "64800", text, count=1, flags=re.S)
 text = re.sub(r"(- scan_in\[3\] \( PIN scan_in\[3\] \)) \([^)]*\)", r"\1", text, count=1)
 
-# chain 1 starts at its third flop
+# a chain whose input reaches its first flop directly (placement may buffer
+# the others) starts at its third flop
 def follower(flop):
     net = re.search(rf"^    - (\S+) [^;]*\( {re.escape(flop)} QN \)[^;]*;", text, re.M | re.S)
     return re.search(r"\( (\S+) SI \)", net[0])[1], net
-start = re.search(r"^    - scan_in\[1\] \( PIN scan_in\[1\] \) \( (\S+) SI \)", text, re.M)
+start = next(filter(None, (re.search(rf"^    - scan_in\[{k}\] \( PIN scan_in\[{k}\] \) \( (\S+) SI \)", text, re.M)
+                          for k in (1, 0, 2, 4, 5, 6, 7))), None)
+if not start:
+    sys.exit(1)
 second, _ = follower(start[1])
 third, net = follower(second)
 cut = net[0].replace(f" ( {third} SI )", "", 1)
@@ -55,6 +72,8 @@ open(f"{sys.argv[2]}/top.def", "w").write(text)
 PYTHON
 
 part_output=$(python3 scripts/check_floorplan.py lss_part "$work/part.def" "$@" --synth "$work/part_synth.v")
+edge_output=$(python3 scripts/check_floorplan.py lss_part "$work/part_edge.def" "$@")
+west_output=$(python3 scripts/check_floorplan.py lss_part "$work/part_west.def" "$@")
 top_output=$(python3 scripts/check_floorplan.py cody_lss "$work/top.def" "$@")
 failed=0
 for rule in macros/u_out_buf.u_macro pins/south pins/requests scan/chain_3 scan/lengths vt/slvt_share \
@@ -64,6 +83,14 @@ for rule in macros/u_out_buf.u_macro pins/south pins/requests scan/chain_3 scan/
         failed=1
     fi
 done
+if ! grep -q "^FAIL  pins/requests" <<< "$west_output"; then
+    echo "FAIL  the check passed a request pin west of the requests' region"
+    failed=1
+fi
+if ! grep -q "^PASS  pins/requests" <<< "$edge_output"; then
+    echo "FAIL  the check failed a request pin on the west edge of the requests' region"
+    failed=1
+fi
 for rule in channels/u_part0_u_part1 channels/u_part3_banks scan/count; do
     if ! grep -q "^FAIL  $rule" <<< "$top_output"; then
         echo "FAIL  the check passed a broken $rule"
@@ -74,4 +101,4 @@ grep -h "^FAIL  \(scan/lengths\|scan/count\|vt/\|utilization/start\|channels/\)"
 $top_output" | sed "s/^/  /"
 [ $failed = 0 ] || exit 1
 echo "PASS  the check fails on a broken macro, pin side, chain, chain length, chain count, SLVT share,"
-echo "      start utilization and channel"
+echo "      start utilization, channel and a request pin a unit out of its region"
