@@ -37,6 +37,12 @@ repair_timing -setup -skip_vt_swap
 # extracted route times with room (T9: 11 hold buffers on the register
 # block's path into the dispatcher, -74.8 ps of setup at sign-off). The
 # repair on the extracted layout mends hold between the clocks.
+# Paths from and to the ports are left out too where a level sets
+# PORT_HOLD_AT_GROUTE=0: their budgets count from the mean clock arrival
+# that the constraints took from the tree before this estimate, so the
+# estimate's late arrivals at the capturing registers read as hold misses
+# (T11: ten hold buffers on each feature input, 55 to 83 ps of hold slack
+# left at FF at sign-off, and setup at SS missed by 0.38 ps there).
 if {$::env(HOLD_AT_GROUTE)} {
     set clocks [all_clocks]
     foreach launch $clocks {
@@ -46,6 +52,11 @@ if {$::env(HOLD_AT_GROUTE)} {
             }
         }
     }
+    set port_hold [expr {![info exists ::env(PORT_HOLD_AT_GROUTE)] || $::env(PORT_HOLD_AT_GROUTE)}]
+    if {!$port_hold} {
+        set_false_path -hold -from [all_inputs]
+        set_false_path -hold -to [all_outputs]
+    }
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     foreach launch $clocks {
         foreach capture $clocks {
@@ -53,6 +64,10 @@ if {$::env(HOLD_AT_GROUTE)} {
                 unset_path_exceptions -hold -from $launch -to $capture
             }
         }
+    }
+    if {!$port_hold} {
+        unset_path_exceptions -hold -from [all_inputs]
+        unset_path_exceptions -hold -to [all_outputs]
     }
 }
 # the hold buffers drive wires too; their slew is repaired with a margin for
