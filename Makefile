@@ -77,7 +77,7 @@ cody_lss_PLACE := PLACE_DENSITY=0.60 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SCAN
     $(LONG_NETS) LONG_NET_UM=100 LONG_NET_LAYERS=M4-M7 PLACE_ROUTABILITY=1 PLACE_PADDING=1 NOISE_CURES=0
 cody_lss_ROUTE := CLOCK_WIRE_LAYER=M5 CLOCK_SLEW=50 CLOCK_SKEW=25 MEMORY_MASTERS=fakeram7_.* \
     MEMORY_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L HOLD_MARGIN=5 ROUTE_ADJUSTMENT=0.15 SLEW_MARGIN=10 HOLD_AT_GROUTE=1 \
-    $(CLOCK_BALANCE) ROUTED_DB=7_eco.odb
+    PORT_HOLD_AT_GROUTE=0 $(CLOCK_BALANCE) ROUTED_DB=7_eco.odb
 # hold margin of the repair on the routed top's own extraction
 cody_lss_ECO := ECO_HOLD_MARGIN=10
 
@@ -213,9 +213,12 @@ equiv-%: build/%/$(EQUIV_STAGE).odb
 # that match nothing, unconstrained ends, macros, supplies, routing and slack
 lss_part_LAYOUT_CHECKS := sdc,constrained,exceptions,placement,macros,grid,routing,slack
 cody_lss_LAYOUT_CHECKS := sdc,constrained,exceptions,placement,macros,grid,routing,slack
+# the top's layout checks come last in CI, with the machine to themselves
+cody_lss_LAYOUT_JOBS := 8
 layout: $(addprefix layout-,$(LEVELS))
 layout-%: build/%/8_final.odb
-	$(SIGNOFF) run signoff/$*.toml --only $($*_LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$*.layout
+	$(SIGNOFF) run signoff/$*.toml --only $($*_LAYOUT_CHECKS) -j $(or $($*_LAYOUT_JOBS),$(SIGNOFF_JOBS)) \
+	    --out build/signoff/$*.layout
 
 # own simulation checks, on the netlists of NETLIST_STAGE
 NETLIST_STAGE ?= 8_final
@@ -392,24 +395,32 @@ signoff-%: build/%/8_final.gds
 # only while signoff/pending lists the check with its figure
 OWN_CHECK_KEYS := scan-shift:scan_shift_simulation reset-check:four_state_reset_check \
     bank-latency:bank_latency bus-latency:through_bus_latency flat-timing:flat_timing
-checks-ci:
-	status=0; for pair in $(OWN_CHECK_KEYS); do \
-	    scripts/own_check.sh $${pair#*:} $(MAKE) $${pair%%:*} || status=1; done; exit $$status
-checks-selftest: scan-shift-selftest reset-check-selftest bank-latency-selftest bus-latency-selftest rules-selftest
-	scripts/own_check.sh flat_timing $(MAKE) flat-timing-selftest
+checks-ci: $(foreach pair,$(OWN_CHECK_KEYS),ci-own-$(firstword $(subst :, ,$(pair))))
+define own_check_rule
+ci-own-$(1):
+	scripts/own_check.sh $(2) $$(MAKE) $(1)
+endef
+$(foreach pair,$(OWN_CHECK_KEYS),$(eval $(call own_check_rule,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
+# the checks of routed netlists wait for both levels' layouts
+ci-own-scan-shift ci-own-flat-timing: build/lss_part/8_final.odb build/cody_lss/8_final.odb
+checks-selftest: scan-shift-selftest reset-check-selftest bank-latency-selftest bus-latency-selftest rules-selftest \
+        ci-own-flat-timing-selftest
 	scripts/test_own_check.sh
+ci-own-flat-timing-selftest: build/lss_part/8_final.odb build/cody_lss/8_final.odb
+	scripts/own_check.sh flat_timing $(MAKE) flat-timing-selftest
 
 # continuous integration: every check runs, and any failure fails the run.
-# Three steps, each a few jobs side by side: the RTL checks beside the
-# partition's flow, the top's flow beside the partition's checks, then the
-# top's checks and the project's own.
-CI_JOBS ?= 3
+# One make run, so that each check starts as soon as its inputs exist: the
+# RTL checks beside the partition's flow, the partition's checks beside the
+# top's flow, the top's early checks beside its route, then the top's layout
+# checks and the project's own. The flows carry the longest chain, so the
+# sign-off runs beside them go at a lower priority; the top's layout checks,
+# the last on that chain, take more jobs.
+CI_JOBS ?= 4
+CI_SIGNOFF ?= nice -n 10 $(SIGNOFF)
 ci:
-	status=0; \
-	$(MAKE) -k -j $(CI_JOBS) verify abstract build/lss_part/8_final.gds || status=1; \
-	$(MAKE) -k -j $(CI_JOBS) build/cody_lss/8_final.gds ci-partition || status=1; \
-	$(MAKE) -k -j $(CI_JOBS) ci-top checks-ci checks-selftest || status=1; \
-	exit $$status
+	$(MAKE) -k -j $(CI_JOBS) SIGNOFF="$(CI_SIGNOFF)" ci-all
+ci-all: build/cody_lss/8_final.gds verify ci-partition ci-top checks-ci checks-selftest
 ci-partition: early-lss_part rules-lss_part equiv-lss_part layout-lss_part
 ci-top: early-cody_lss rules-cody_lss equiv-cody_lss layout-cody_lss
 
@@ -419,10 +430,11 @@ signoff: build/lss_part/8_final.gds build/cody_lss/8_final.gds
 	$(MAKE) -k signoff-lss_part signoff-cody_lss checks
 
 .PHONY: all part top synth floorplan pdn place route gds abstract signoff clean verify early rules rules-selftest \
-    equiv ci ci-partition ci-top FORCE scan-shift scan-shift-lss_part scan-shift-cody_lss scan-shift-selftest reset-check \
+    equiv ci ci-all ci-partition ci-top FORCE scan-shift scan-shift-lss_part scan-shift-cody_lss scan-shift-selftest reset-check \
     reset-check-selftest bank-latency bank-latency-selftest bus-latency bus-latency-selftest checks \
     flat-timing flat-timing-slow flat-timing-fast flat-timing-selftest power-sources layout checks-ci checks-selftest \
-    handoff handoff-check handoff-selftest port-tables
+    handoff handoff-check handoff-selftest port-tables \
+    $(foreach pair,$(OWN_CHECK_KEYS),ci-own-$(firstword $(subst :, ,$(pair)))) ci-own-flat-timing-selftest
 all: part top
 part: build/lss_part/4_place.odb abstract
 top: build/cody_lss/4_place.odb
