@@ -17,12 +17,3 @@ proc noise_repair {} {
         set_signoff_parts -noise_cures $::env(NOISE_CURES)
     }
 }
-
-# Repair on the routed layout: setup, hold and limits on extracted wires,
-# with routing and extraction again after each round, and rounds that lose
-# undone.
-proc routed_repair {bottom top hold_margin drc_report} {
-    repair_routed_timing -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-        -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $drc_report]
-}
