@@ -78,8 +78,10 @@ cody_lss_PLACE := PLACE_DENSITY=0.60 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SCAN
 cody_lss_ROUTE := CLOCK_WIRE_LAYER=M5 CLOCK_SLEW=50 CLOCK_SKEW=25 MEMORY_MASTERS=fakeram7_.* \
     MEMORY_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L HOLD_MARGIN=5 ROUTE_ADJUSTMENT=0.15 SLEW_MARGIN=10 HOLD_AT_GROUTE=1 \
     PORT_HOLD_AT_GROUTE=0 $(CLOCK_BALANCE) ROUTED_DB=7_eco.odb
-# hold margin of the repair on the routed top's own extraction
-cody_lss_ECO := ECO_HOLD_MARGIN=10
+# Margins of the repair on the routed top's own extraction. The setup
+# margin is for the feature inputs, which sign-off read at -0.1 ps in T12
+# where this extraction had every path at +1.2 ps or more.
+cody_lss_ECO := ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=10
 
 # the layout that the final stage starts from: the route, or its repair
 routed_db = $(patsubst ROUTED_DB=%,%,$(filter ROUTED_DB=%,$($(1)_ROUTE)))

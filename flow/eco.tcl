@@ -14,7 +14,7 @@ noise_repair
 # own for the difference between this extraction and sign-off's.
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 source $::env(ECO_HOOKS)
-routed_repair_closing $bottom $top $::env(ECO_HOLD_MARGIN) $reports/7_eco_drc.rpt
+routed_repair_closing $bottom $top $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $reports/7_eco_drc.rpt
 check_antennas -report_file $reports/7_eco_antennas.rpt
 
 write_db $level_dir/7_eco.odb
