@@ -287,10 +287,11 @@ HANDOFF_MODES := func shift
 HANDOFF_LEF ?= $(HANDOFF_DIR)/cody_lss.lef
 HANDOFF_LIBS ?= $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/cody_lss_%.lib)
 HANDOFF_SPEF_DIR ?= $(HANDOFF_DIR)
+HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=cody_lss_$(mode)_%.sdc))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,cody_lss.gds cody_lss.lef $(HANDOFF_CORNERS:%=cody_lss_%.lib) \
-    cody_lss.v lss_part.v $(HANDOFF_CORNERS:%=cody_lss_%.spef) $(HANDOFF_CORNERS:%=lss_part_%.spef) \
-    $(HANDOFF_MODES:%=cody_lss_%.sdc))
+    cody_lss.v lss_part.v $(HANDOFF_CORNERS:%=cody_lss_%.spef) $(HANDOFF_CORNERS:%=lss_part_%.spef) $(HANDOFF_SDCS))
 handoff_libs = $(call corner_libs,$(VIEW_CORNER_$(1))) $(LIB_DIR)/fakeram7_256x256.lib $(ROUTED)/lss_part/lss_part_$(1).lib
 handoff_env = ROUTED_DIR=$(ROUTED) HANDOFF_DIR=$(HANDOFF_DIR) \
     MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(ROUTED)/lss_part/lss_part.lef"
@@ -322,20 +323,24 @@ $(HANDOFF_DIR)/cody_lss_%.lib: $(ROUTED)/cody_lss/8_final.odb $(ROUTED)/lss_part
 	    MACRO_LIBS="$(LIB_DIR)/fakeram7_256x256.lib $(ROUTED)/lss_part/lss_part_$*.lib" VIEW=$* \
 	    $(LAYOUT) flow/handoff_lib.tcl > $(HANDOFF_DIR)/logs/cody_lss_$*_lib.log 2>&1
 
-$(HANDOFF_DIR)/cody_lss_%.sdc: $(ROUTED)/cody_lss/8_final.odb $(ROUTED)/lss_part/lss_part.lef \
+# one file a mode and corner, since the port budgets count from the
+# corner's own clock arrival
+handoff_sdc_mode = $(firstword $(subst _, ,$(1)))
+handoff_sdc_corner = $(lastword $(subst _, ,$(1)))
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)): $(HANDOFF_DIR)/cody_lss_%.sdc: $(ROUTED)/cody_lss/8_final.odb \
         $(HANDOFF_CORNERS:%=$(ROUTED)/lss_part/lss_part_%.lib) flow/handoff_sdc.tcl constraints/cody_lss.sdc \
-        constraints/cody_lss.%.sdc
+        $(HANDOFF_MODES:%=constraints/cody_lss.%.sdc)
 	mkdir -p $(HANDOFF_DIR)/logs
-	$(handoff_env) SLOW_LIBS="$(call handoff_libs,slow)" TYPICAL_LIBS="$(call handoff_libs,typical)" \
-	    FAST_LIBS="$(call handoff_libs,fast)" MODE=$* \
-	    $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/cody_lss_$*_sdc.log 2>&1
+	ROUTED_DIR=$(ROUTED) HANDOFF_DIR=$(HANDOFF_DIR) LIBS="$(call handoff_libs,$(call handoff_sdc_corner,$*))" \
+	    MODE=$(call handoff_sdc_mode,$*) CORNER=$(call handoff_sdc_corner,$*) \
+	    $(STA) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/cody_lss_$*_sdc.log 2>&1
 
 # read-back: KLayout takes the GDS, the layout tool the abstract and the
 # timing views, and the timer netlist, parasitics and constraints of each mode and corner
 # with the partitions by their views, and once flat at each corner
 handoff_report = status=$$?; grep -E '^(PASS|FAIL)  handoff' $(1); exit $$status
 handoff_timing = MODE=$(1) CORNER=$(2) TOLERANCE=$(HANDOFF_TOLERANCE) TOP_NETLIST=$(HANDOFF_DIR)/cody_lss.v \
-    TOP_SPEF=$(HANDOFF_SPEF_DIR)/cody_lss_$(2).spef SDC=$(HANDOFF_DIR)/cody_lss_$(1).sdc
+    TOP_SPEF=$(HANDOFF_SPEF_DIR)/cody_lss_$(2).spef SDC=$(HANDOFF_SDC_DIR)/cody_lss_$(1)_$(2).sdc
 HANDOFF_CHECKS := gds views $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=top-$(mode)-%)) \
     $(HANDOFF_CORNERS:%=flat-func-%)
 handoff-check: $(HANDOFF_CHECKS:%=handoff-check-%)
@@ -356,7 +361,7 @@ handoff-check-top-%:
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	$(call handoff_timing,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) \
 	    LIBS="$(call handoff_libs,$(lastword $(subst -, ,$*)))" \
-	    WRITER_FIGURES=$(HANDOFF_DIR)/logs/cody_lss_$(firstword $(subst -, ,$*)).slack \
+	    WRITER_FIGURES=$(HANDOFF_DIR)/logs/cody_lss_$(subst -,_,$*).slack \
 	    FLOW_LOG=$(ROUTED)/cody_lss/8_final.log \
 	    $(STA) scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/top_$*.log 2>&1; \
 	    $(call handoff_report,$(HANDOFF_CHECK_DIR)/top_$*.log)
@@ -369,9 +374,10 @@ handoff-check-flat-%:
 	    $(LAYOUT) scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/flat_$*.log 2>&1; \
 	    $(call handoff_report,$(HANDOFF_CHECK_DIR)/flat_$*.log)
 
-# the read-back must fail on a truncated GDS, abstract or timing view and
-# on a missing parasitics file
-handoff-selftest: $(HANDOFF_DIR)/cody_lss.gds $(HANDOFF_DIR)/cody_lss.lef $(HANDOFF_DIR)/cody_lss_slow.lib
+# the read-back must fail on a truncated GDS, abstract or timing view, on a
+# missing parasitics file and on the constraints of the other mode
+handoff-selftest: $(HANDOFF_DIR)/cody_lss.gds $(HANDOFF_DIR)/cody_lss.lef $(HANDOFF_DIR)/cody_lss_slow.lib \
+        $(HANDOFF_DIR)/cody_lss_shift_slow.sdc
 	scripts/test_handoff.sh $(MAKE) $(HANDOFF_DIR)
 
 # the top's port tables for the integration notes, from the routed DEF of

@@ -1,6 +1,7 @@
 #!/bin/bash
 # The hand-off read-back must fail on a GDS, an abstract and a slow timing
-# view cut off halfway, and on a missing parasitics file.
+# view cut off halfway, on a missing parasitics file and on the shift
+# mode's constraints given as the functional mode's.
 set -u
 make=$1
 handoff=$2
@@ -38,4 +39,8 @@ expect_failure truncated_lib '^FAIL  handoff/cody_lss_slow' \
 
 expect_failure missing_spef '^FAIL  handoff/top/func/slow/inputs' \
     $make handoff-check-top-func-slow HANDOFF_CHECK_DIR="$work/missing_spef" HANDOFF_SPEF_DIR="$work"
+
+cp "$handoff/cody_lss_shift_slow.sdc" "$work/cody_lss_func_slow.sdc"
+expect_failure other_mode '^FAIL  handoff/top/func/slow/writer/setup' \
+    $make handoff-check-top-func-slow HANDOFF_CHECK_DIR="$work/other_mode" HANDOFF_SDC_DIR="$work"
 exit $status
