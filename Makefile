@@ -288,6 +288,7 @@ HANDOFF_LEF ?= $(HANDOFF_DIR)/cody_lss.lef
 HANDOFF_LIBS ?= $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/cody_lss_%.lib)
 HANDOFF_SPEF_DIR ?= $(HANDOFF_DIR)
 HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
+HANDOFF_FIGURES_DIR ?= $(HANDOFF_DIR)/logs
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=cody_lss_$(mode)_%.sdc))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,cody_lss.gds cody_lss.lef $(HANDOFF_CORNERS:%=cody_lss_%.lib) \
@@ -361,7 +362,7 @@ handoff-check-top-%:
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	$(call handoff_timing,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) \
 	    LIBS="$(call handoff_libs,$(lastword $(subst -, ,$*)))" \
-	    WRITER_FIGURES=$(HANDOFF_DIR)/logs/cody_lss_$(subst -,_,$*).slack \
+	    WRITER_FIGURES=$(HANDOFF_FIGURES_DIR)/cody_lss_$(subst -,_,$*).slack \
 	    FLOW_LOG=$(ROUTED)/cody_lss/8_final.log \
 	    $(STA) scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/top_$*.log 2>&1; \
 	    $(call handoff_report,$(HANDOFF_CHECK_DIR)/top_$*.log)
@@ -375,9 +376,10 @@ handoff-check-flat-%:
 	    $(call handoff_report,$(HANDOFF_CHECK_DIR)/flat_$*.log)
 
 # the read-back must fail on a truncated GDS, abstract or timing view, on a
-# missing parasitics file and on the constraints of the other mode
+# missing parasitics file, on the constraints of the other mode and on a
+# hold figure 10 ps off
 handoff-selftest: $(HANDOFF_DIR)/cody_lss.gds $(HANDOFF_DIR)/cody_lss.lef $(HANDOFF_DIR)/cody_lss_slow.lib \
-        $(HANDOFF_DIR)/cody_lss_shift_slow.sdc
+        $(HANDOFF_DIR)/cody_lss_shift_slow.sdc $(HANDOFF_DIR)/cody_lss_func_fast.sdc
 	scripts/test_handoff.sh $(MAKE) $(HANDOFF_DIR)
 
 # the top's port tables for the integration notes, from the routed DEF of

@@ -1,7 +1,8 @@
 #!/bin/bash
 # The hand-off read-back must fail on a GDS, an abstract and a slow timing
-# view cut off halfway, on a missing parasitics file and on the shift
-# mode's constraints given as the functional mode's.
+# view cut off halfway, on a missing parasitics file, on the shift mode's
+# constraints given as the functional mode's, and on a hold figure to
+# reproduce that is 10 ps off.
 set -u
 make=$1
 handoff=$2
@@ -43,4 +44,9 @@ expect_failure missing_spef '^FAIL  handoff/top/func/slow/inputs' \
 cp "$handoff/cody_lss_shift_slow.sdc" "$work/cody_lss_func_slow.sdc"
 expect_failure other_mode '^FAIL  handoff/top/func/slow/writer/setup' \
     $make handoff-check-top-func-slow HANDOFF_CHECK_DIR="$work/other_mode" HANDOFF_SDC_DIR="$work"
+
+awk '$1 == "func" && $3 == "setup" { $6 += 10 } { print }' "$handoff/logs/cody_lss_func_fast.slack" \
+    > "$work/cody_lss_func_fast.slack"
+expect_failure hold_figure '^FAIL  handoff/top/func/fast/writer/hold' \
+    $make handoff-check-top-func-fast HANDOFF_CHECK_DIR="$work/hold_figure" HANDOFF_FIGURES_DIR="$work"
 exit $status
