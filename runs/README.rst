@@ -74,12 +74,14 @@ T11    cody_lss  top on R9, slack check      -0.38     -0.001    +7.6       44  
 H1     cody_lss  hand-off views read back    -88.6     n/a       +10.1      n/a       n/a     n/a        hand-off
 H2     cody_lss  hand-off views read back    -11.4     n/a       +10.1      n/a       n/a     n/a        hand-off
 H3     cody_lss  hand-off of T10             n/a       n/a       n/a        n/a       n/a     n/a        hand-off
+H4     cody_lss  hand-off of T11             -8.5      n/a       +8.3       n/a       n/a     n/a        hand-off
 =====  ========  ==========================  ========  ========  =========  ========  ======  =========  ========================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.
 T4's slack is the sign-off command's (a run of its slack check alone); T5's
 is the layout tool's extraction of its route with violations, and T8's the
 layout tool's extraction after the ECO stage, until its whole sign-off run
-gives its own (top route record). H1 and H2 give the timer's read-back of
-the hand-off views of two later top layouts, whose flow runs have no rows
-yet, with the partitions by their timing views.
+gives its own (top route record). H1, H2 and H4 give the timer's read-back
+of the hand-off views with the partitions by their timing views, H1 and H2
+of two later top layouts whose flow runs have no rows yet, and H4 of T11
+from the flow's extraction, not the sign-off command's.

@@ -21,8 +21,9 @@ Read-back
 The timer (OpenROAD's ``sta``) read the hand-off netlist, the SPEF of each
 corner and the written constraints, with the partitions by their timing
 views, in one session a mode and corner. It is held within 5 ps of the
-layout tool's figures in the session that wrote the constraints, and in the
-functional mode also of the flow's final stage (``8_final.log``). H2:
+figures of the session that wrote the constraints (the layout tool's up to
+H3, the timer's from H4 on), and in the functional mode also of the flow's
+final stage (``8_final.log``). H2:
 
 ======================  ============  =============  ==========  ===========
 Figure                  Flow, final   Writer         Read-back   Difference
@@ -142,15 +143,134 @@ corners, and at FF that costs the through-bus inputs about 9 ps. Neither
 cause was traced further in this session, so ``make handoff`` fails on T10
 and the integration notes' timing table keeps H2's figures with that note.
 
+H4, the hand-off of T11
+=======================
+
+H4 ran ``make handoff`` at three threads on a copy of the build of T11 and
+R9 (top DEF sha256 ``08cacbbcd848``), first with the scripts of ``1ac2348``
+(16 minutes) and then with those of ``53a4364`` (35 minutes). With the
+former scripts all 13 slack comparisons passed on T11, because its worst
+path at every corner and in both modes runs between two registers, where
+no port budget enters. The causes of H3's failures were therefore traced on
+T11 by timing the paths that were worst on T10 in the timer and in the
+layout tool side by side, each with one corner loaded, from the hand-off
+netlist, parasitics and the constraints that the former scripts wrote.
+
+Three causes were found. The layout tool times an output delay that has a
+``-reference_pin`` from that register's early clock arrival plus the
+pessimism removed over the shared tree, where the timer takes its late
+arrival. At SS on T11, ``npu_e_data[326]`` from ``u_station_b.data[326]``
+has 40.7 ps of slack in the layout tool and 76.7 ps in the timer (required
+at 906.5 and 942.6 ps). On T10 such an output (``npu_e_data[19]``,
+-11.2 ps) was the worst path of the writer session and of the layout tool's
+flat sessions alike, which had one corner loaded and gave the writer's
+setup figures at all three corners within 0.1 ps. Loading several corners
+was therefore not the cause of the setup gap, and neither a generated
+clock's latency nor a block's fast view lies on that path. Second, the
+written shift constraints do state their mode (``set_case_analysis 1`` on
+``scan_en``), but the layout tool keeps the data pins of the scan flops
+timed under it, while the timer times no path into them in shift mode
+(the library conditions their checks on ``!SE``). At FF on T11 in shift
+mode, ``feat_tdata[206]`` to the ``D`` pin of
+``u_dispatch.buffer_data[206]`` holds by 55.8 ps in the layout tool and is
+no path in the timer. On T10 the path from ``feat_tdata[201]`` (0.7 ps) was
+the worst hold in both modes of the writer session. Third, with three
+corners loaded the mean-arrival procedure of the constraints chooses the
+one register whose worst distance from the mean over all of them is least.
+T10's choice, ``u_tap_station3.g_lane[0].data[108]``, launched the inputs
+at 294.9 ps at FF in the read-back's worst hold path (its early arrival),
+where the mean of the registers' midway arrivals was 318.2 ps. The flow's
+final stage loads two corners, so its choice need not be the same, and it
+read 9.1 ps more on the same layout. Its log does not name the register,
+so this cause is inferred and was not shown on T10.
+
+Commit ``53a4364`` writes the constraints in the timer, one file a mode and
+corner (``cody_lss_func_slow.sdc`` and so on), each in a session with that
+corner's libraries alone and the parasitics read ahead of the constraints,
+as sign-off reads them. The figures to reproduce are taken in the same
+session, and the read-back and the flat sessions read the file of their
+corner. Each file names the register nearest its own corner's mean:
+
+=======  ===========================================  ==================================
+Corner   ``clk``                                      ``ctrl_clk``
+=======  ===========================================  ==================================
+SS       ``u_tap_station1.g_lane[0].data[174]``       ``u_csr.w_data[0]``
+TT       ``u_collect.g_queue[2].entry[8][40]``        ``u_csr.committed_pose[196]``
+FF       ``u_xbar.g_lane[5].u_queue.word[5][6]``      ``u_csr.r_data[8]``
+all      ``u_tap_station1.g_lane[0].data[146]``       ``u_csr.committed_pose[122]``
+=======  ===========================================  ==================================
+
+The last row is the former scripts' choice on T11 for all three corners.
+Each cell below gives the read-back against its reference figure, in ps:
+
+==============================  =====================  =====================  =====================
+Comparison                      H3 (T10)               T11, former scripts    H4 (T11)
+==============================  =====================  =====================  =====================
+func slow, writer setup         1.4 / -11.2 (FAIL)     -8.5 / -8.4            -8.5 / -8.5
+func slow, writer hold          21.0 / 21.1            22.6 / 22.7            22.6 / 22.6
+func slow, flow setup           1.4 / 1.2              -8.5 / -8.4            -8.5 / -8.4
+func slow, flow hold            21.0 / 21.1            22.6 / 22.7            22.6 / 22.7
+func typical, writer setup      123.4 / 110.1 (FAIL)   112.7 / 112.3          112.1 / 112.1
+func typical, writer hold       8.9 / 8.4              13.9 / 13.8            13.9 / 13.9
+func fast, writer setup         179.4 / 169.7 (FAIL)   168.9 / 168.7          168.4 / 168.4
+func fast, writer hold          0.9 / 0.7              8.3 / 8.3              8.3 / 8.3
+func fast, flow hold            0.9 / 10.0 (FAIL)      8.3 / 8.3              8.3 / 8.3
+shift slow, writer setup        604.7 / 604.7          570.8 / 570.8          570.8 / 570.8
+shift slow, writer hold         21.0 / 21.1            22.6 / 22.7            22.6 / 22.6
+shift typical, writer setup     640.1 / 640.1          614.5 / 614.5          614.5 / 614.5
+shift typical, writer hold      14.5 / 8.4 (FAIL)      13.9 / 13.8            13.9 / 13.9
+shift fast, writer setup        659.6 / 659.6          640.0 / 640.0          640.0 / 640.0
+shift fast, writer hold         10.1 / 0.7 (FAIL)      8.3 / 8.3              8.3 / 8.3
+==============================  =====================  =====================  =====================
+
+H4 passed every comparison. The writer's figures are now the timer's, so
+they agree with the read-back to 0.0 ps, and the flow's to 0.1 ps:
+
+.. code-block:: text
+
+   func slow setup -8.5 hold 22.6
+   func slow reference register of clk: u_tap_station1.g_lane[0].data[174]$_DFF_P_/CLK
+   PASS  handoff/top/func/slow/writer/setup: -8.5 ps against -8.5 ps, 0.0 ps apart (at most 5)
+   PASS  handoff/top/func/slow/flow/setup: -8.5 ps against -8.4 ps, 0.1 ps apart (at most 5)
+   PASS  handoff/top/func/fast/flow/hold: 8.3 ps against 8.3 ps, 0.0 ps apart (at most 5)
+   PASS  handoff/top/shift/fast/writer/hold: 8.3 ps against 8.3 ps, 0.0 ps apart (at most 5)
+   handoff flat func fast: setup slack 168.2, hold slack 4.8 ps
+
+The self-test (``make handoff-selftest`` on H4's views) now also gives the
+shift mode's SS constraints in place of the functional ones, and a hold
+figure to reproduce 10 ps above the writer's at FF. Both fail as they must:
+
+.. code-block:: text
+
+   FAIL  handoff/top/func/slow/writer/setup: 570.8 ps against -8.5 ps, 579.3 ps apart (at most 5)
+   FAIL  handoff/top/func/slow/flow/setup: 570.8 ps against -8.4 ps, 579.2 ps apart (at most 5)
+   FAIL  handoff/top/func/fast/writer/hold: 8.3 ps against 18.3 ps, 10.0 ps apart (at most 5)
+   PASS  handoff selftest: other_mode fails
+   PASS  handoff selftest: hold_figure fails
+
+The hold comparisons pass on the other mode's file, because T11's worst
+hold runs between two registers in both modes.
+
+The six sessions that write the constraints take about three and a half
+minutes each in the timer, most of it in the mean-arrival procedure, which
+is why the run took 35 minutes. T10's layout is no longer in the build, so
+the new scripts were not run on the layout where the comparisons failed.
+That they would pass there rests on the paths above. The flow comparison
+still sets the layout tool, with two corners and its own reference
+register, against the timer, and on a layout whose worst path ends at a
+port it can differ by the amounts above. Sign-off's own figures were not
+compared with the hand-off set.
+
 Not checked
 ===========
 
-The GDS is the flow's merge, copied, and neither run checked DRC or LVS on
-it. The abstract and the timing views were read and their pins compared, but no
-floorplan was made with them and no timing through the views was compared
-with flat timing. The three SPEF files of a level are one extraction. The
-constraints name one reference register for all three corners, where the
-sign-off run picks one a corner; the slack agreement above is the only
-check of that. The flat sessions ran in the layout tool and not in ``sta``,
-and they have no figure to reproduce, only a complete annotation. The
-measured IR drops of the integration notes are left as ``FIGURE_`` entries.
+The GDS is the flow's merge, copied, and no run checked DRC or LVS on it.
+The abstract and the timing views were read and their pins compared, but
+no floorplan was made with them and no timing through the views was
+compared with flat timing. The three SPEF files of a level are one
+extraction. Up to H3 the constraints named one reference register for all
+three corners, where the sign-off run picks one a corner. From H4 on each
+corner has its own file, and no check compares its register with the one
+that sign-off picks. The flat sessions ran in the layout tool and not in
+``sta``, and they have no figure to reproduce, only a complete annotation.
+The measured IR drops of the integration notes are left as ``FIGURE_`` entries.
