@@ -34,8 +34,9 @@ File                            Contents
 ``cody_lss.v``, ``lss_part.v``  routed netlists of the top and of the partition
 ``cody_lss_CORNER.spef``,       parasitics of each level at each corner
 ``lss_part_CORNER.spef``
-``cody_lss_func.sdc``,          constraints of the functional and the scan shift
-``cody_lss_shift.sdc``          mode as the sign-off run reads them
+``cody_lss_MODE_CORNER.sdc``    constraints of the functional (``func``) and the
+                                scan shift (``shift``) mode at each corner, as the
+                                sign-off run reads them
 ==============================  ==================================================
 
 The kit has one set of extraction rules, so the three SPEF files of a level
@@ -45,7 +46,13 @@ every arc of the view. The constraints files keep their drivers and loads,
 with the driver named without its library so that the timer takes the
 buffer of the corner it has loaded. Their port delays refer to one
 register's clock pin (``-reference_pin``), the one nearest the mean clock
-arrival at all three corners, so one file serves every corner.
+arrival at that file's corner, so each file must be read with its own
+corner's libraries and parasitics. The register differs between corners,
+because the tree's latencies do not scale alike. The files are written by
+the timer with one corner loaded, as sign-off reads the constraints. A
+timer that takes another arrival of the reference register (the layout
+tool takes the early one, with pessimism removal) gives different slack on
+the output ports.
 
 Clocks
 ======
@@ -313,45 +320,44 @@ pins                        north and south on M7, west and east on M4 and M6
 Timing figures
 ==============
 
-The figures below are those of run H2 (``runs/handoff.rst``), which read
-back the hand-off views of T9b, a routed top that is not signed off and
-that precedes the registered NoC read channel and the held-tap partition.
-Run H3 on the final layout (T10) failed its read-back on six slack
-comparisons (hand-off run record), so its figures are not given here. Its setup
-slack at SS is negative, so they show where the macro stands and are not
-limits for the chip. The slacks are the timer's, read from the hand-off
-files with the partitions by their timing views (top) or by their netlist
-and parasitics under each instance (flat). The arrivals are the layout
-tool's, from the session that wrote the constraints.
+The figures below are those of run H4 (hand-off run record), which read
+back the hand-off views of T11, the final top on the signed-off partition
+R9. Its setup slack at SS is negative, so they show where the macro stands
+and are not limits for the chip. All are read from the hand-off files.
+The top's slacks are the timer's, with the partitions by their timing
+views, and the flat slacks the layout tool's, with the partition's netlist
+and parasitics under each instance. The arrivals are the timer's, from the
+session that wrote each corner's constraints.
 
 ======================================  ==========  ==========  ==========
 Figure (functional mode)                SS          TT          FF
 ======================================  ==========  ==========  ==========
-mean arrival of ``clk`` at registers    480.7 ps    369.8 ps    307.2 ps
-mean arrival of ``ctrl_clk``            516.6 ps    380.1 ps    299.6 ps
-setup slack, top                        -11.4 ps    95.6 ps     150.8 ps
-hold slack, top                         12.9 ps     15.6 ps     10.1 ps
-setup slack, flat                       -11.9 ps    95.2 ps     150.5 ps
-hold slack, flat                        13.0 ps     9.8 ps      4.3 ps
-``clk`` to ``ctrl_clk``, setup slack    325.0 ps    419.8 ps    467.1 ps
-``clk`` to ``ctrl_clk``, hold slack     12.9 ps     16.5 ps     23.8 ps
-``ctrl_clk`` to ``clk``, setup slack    9.3 ps      223.2 ps    340.0 ps
-``ctrl_clk`` to ``clk``, hold slack     133.8 ps    70.3 ps     31.9 ps
+mean arrival of ``clk`` at registers    498.1 ps    383.4 ps    318.1 ps
+mean arrival of ``ctrl_clk``            520.2 ps    381.4 ps    299.6 ps
+setup slack, top                        -8.5 ps     112.1 ps    168.4 ps
+hold slack, top                         22.6 ps     13.9 ps     8.3 ps
+setup slack, flat                       -8.4 ps     111.7 ps    168.2 ps
+hold slack, flat                        12.9 ps     7.6 ps      4.8 ps
+``clk`` to ``ctrl_clk``, setup slack    295.1 ps    396.3 ps    446.9 ps
+``clk`` to ``ctrl_clk``, hold slack     29.5 ps     32.2 ps     37.4 ps
+``ctrl_clk`` to ``clk``, setup slack    14.6 ps     226.6 ps    329.8 ps
+``ctrl_clk`` to ``clk``, hold slack     123.2 ps    65.6 ps     26.6 ps
 ======================================  ==========  ==========  ==========
 
-The worst setup path at SS runs from ``ctrl_rst_n`` to the first flop of
-its synchronizer, under the one-cycle bound on that wire. The flat hold
-slack at FF is lower than the top's because it includes the partition's own
-paths, whose worst hold is 4.3 ps at FF. The arrivals are those at which
-the port budgets count, so a chip register that talks to a ``clk`` port
-should see its clock edge 480.7 ps after the edge at the ``clk`` port at
-SS. An earlier or a later edge there moves time between the chip's budget
-and the macro's.
+The worst setup path at SS runs from ``u_bank2.ret_valid`` to the
+crossbar's return register ``u_xbar.tap_data[1118]``. The flat hold slack
+at SS, TT and FF is lower than the top's because it includes the
+partition's own paths, whose worst hold is 4.8 ps at FF. The arrivals are
+those at which the port budgets of each corner's constraints count, so a
+chip register that talks to a ``clk`` port should see its clock edge
+498.1 ps after the edge at the ``clk`` port at SS. An earlier or a later
+edge there moves time between the chip's budget and the macro's.
 
 No port's arc in the timing views passes a line cache macro, because every
-port is registered ahead of and behind the macros. The minimum period of
-each view does pass one: at SS it is set by the path from a crossbar queue
-register into the address of ``u_bank0.u_low.u_macro`` (2.4 ps of slack in
-the view's session). The macros' only timing view is typical, so the views
-mark the ``clk`` pin's arcs as estimates in a comment, and the library's
-comment says so.
+port is registered ahead of and behind the macros. In H4 the minimum period
+of the SS view is set between two registers (``u_bank2.ret_valid`` to
+``u_xbar.tap_data[1118]``, -8.4 ps in the view's session). Those of the TT
+and FF views run from a refill register into the write data of a line
+cache macro (173.7 and 244.8 ps of slack). The macros' only timing view is
+typical, so these two views mark the ``clk`` pin's arcs as estimates in a
+comment, and their libraries' comments say so.
