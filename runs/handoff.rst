@@ -161,7 +161,8 @@ Three causes were found. The layout tool times an output delay that has a
 pessimism removed over the shared tree, where the timer takes its late
 arrival. At SS on T11, ``npu_e_data[326]`` from ``u_station_b.data[326]``
 has 40.7 ps of slack in the layout tool and 76.7 ps in the timer (required
-at 906.5 and 942.6 ps). On T10 such an output (``npu_e_data[19]``,
+at 906.5 and 942.6 ps). OpenROAD, which the sign-off command runs, gives
+the timer's 76.7 ps on that path. On T10 such an output (``npu_e_data[19]``,
 -11.2 ps) was the worst path of the writer session and of the layout tool's
 flat sessions alike, which had one corner loaded and gave the writer's
 setup figures at all three corners within 0.1 ps. Loading several corners
