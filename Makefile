@@ -218,6 +218,8 @@ cody_lss_LAYOUT_CHECKS := sdc,constrained,exceptions,placement,macros,grid,routi
 # the top's layout checks come last in CI, with the machine to themselves
 cody_lss_LAYOUT_JOBS := 8
 layout: $(addprefix layout-,$(LEVELS))
+# the top's sign-off runs time the partition at all three corners
+early-cody_lss layout-cody_lss slack-cody_lss signoff-cody_lss: $(PART_VIEWS) build/lss_part/lss_part.lef
 layout-%: build/%/8_final.odb
 	$(SIGNOFF) run signoff/$*.toml --only $($*_LAYOUT_CHECKS) -j $(or $($*_LAYOUT_JOBS),$(SIGNOFF_JOBS)) \
 	    --out build/signoff/$*.layout
@@ -430,7 +432,7 @@ CI_JOBS ?= 4
 CI_SIGNOFF ?= nice -n 10 $(SIGNOFF)
 ci:
 	$(MAKE) -k -j $(CI_JOBS) SIGNOFF="$(CI_SIGNOFF)" ci-all
-ci-all: build/cody_lss/8_final.gds verify ci-partition ci-top checks-ci checks-selftest
+ci-all: build/cody_lss/8_final.gds abstract verify ci-partition ci-top checks-ci checks-selftest
 ci-partition: early-lss_part rules-lss_part equiv-lss_part layout-lss_part
 ci-top: early-cody_lss rules-cody_lss equiv-cody_lss layout-cody_lss
 
