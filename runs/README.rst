@@ -11,8 +11,8 @@ and hold is the worst over SS, TT and FF. Overflow is that of global
 routing (for C8 and C9 a trial global route of the placement, without
 repair) and DRC the router's violations. Cells are those of the placed or
 routed netlist, taps and macros included, unless the stage is synthesis.
-T11's figures come from the sign-off command's slack check alone, since no
-whole sign-off run of T11 was made. Each record names its commit.
+T11's and T12's figures come from the sign-off command's slack check alone,
+since no whole sign-off run of either was made. Each record names its commit.
 
 =====  ========  ==========================  ========  ========  =========  ========  ======  =========  ========================
 Run    Level     Stage reached               WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells      Record
@@ -71,6 +71,8 @@ T9b    cody_lss  no cross-clock GR hold      n/a       n/a       n/a        123 
 T10    cody_lss  held-tap partition (R8)     n/a       n/a       n/a        30        0       105,842    top route
 R9     lss_part  M5 at 2.7 um, whole run     +16.5     0         +4.6       26        0       68,011     partition route
 T11    cody_lss  top on R9, slack check      -0.38     -0.001    +7.6       44        0       n/a        top route
+T12    cody_lss  no port hold at GR, slack   -0.097    -0.000    +5.7       39        0       108,615    top route
+T13    cody_lss  ECO setup margin 3 ps       +7.5      0         +4.3       39        0       108,616    top route
 H1     cody_lss  hand-off views read back    -88.6     n/a       +10.1      n/a       n/a     n/a        hand-off
 H2     cody_lss  hand-off views read back    -11.4     n/a       +10.1      n/a       n/a     n/a        hand-off
 H3     cody_lss  hand-off of T10             n/a       n/a       n/a        n/a       n/a     n/a        hand-off

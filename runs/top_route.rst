@@ -202,7 +202,7 @@ over both levels on the flow's extraction (own check): setup +2.4 ps and
 hold +11.3 ps at SS, hold +2.9 ps at FF.
 
 Supply pins, bank spacing and the NoC inputs (T9 to T10)
-=======================================================
+========================================================
 
 The cause of T8's drop was read from the sign-off command's grid analysis
 of the partition, whose note says that it feeds a level "over its 12 pin
@@ -316,9 +316,75 @@ picosecond on a stream input:
    OPEN  slack        35 of 36 items passed, 1715 s
            fail setup/func/SS: -0.000383 ns (at least 0), feat_tdata[198] to u_dispatch.buffer_data[198]$_DFFE_PP_/D;
                 3 of 40713 endpoints miss, by 0.000863 ns in all
-   figures: period_ns=0.714 setup_slack_ns=-0.000383 hold_slack_ns=0.007618 T10, the same RTL on R8's timing view, had ended its ECO
+   figures: period_ns=0.714 setup_slack_ns=-0.000383 hold_slack_ns=0.007618
+
+T10, the same RTL on R8's timing view, had ended its ECO
 stage at +1.2 ps, so the miss comes from where the second placement put the
 crossbar's return path, not from the RTL.
+
+T12 and T13
+===========
+
+T11's three misses at sign-off ran from the feature stream's inputs into
+the dispatcher's buffer, each through ten hold buffers (about 0.24 ns at
+SS, eight of them from the global route's repair). A timer session on the
+sign-off run's own parasitics read their hold at FF:
+
+.. code-block:: text
+
+   SUM feat_tdata[206] 55.059872 u_dispatch.buffer_data[206]$_DFFE_PP_/D   (lowest of 256)
+   SUM feat_tdata[198] 79.243637 u_dispatch.buffer_data[198]$_DFFE_PP_/D
+   SUM feat_tdata[198] -0.383249 u_dispatch.buffer_data[198]$_DFFE_PP_/D   (setup at SS)
+
+The padding was not needed. The port budgets count from the mean clock
+arrival that the constraints take when they are read, before the global
+route's estimate, and that estimate puts the capturing registers' clocks
+late, so every input path reads as a hold miss there. The fix is the one
+made for hold between the two clocks in T9b: the top leaves port paths out
+of the hold repair at global route (``PORT_HOLD_AT_GROUTE=0``), and the ECO
+stage repairs their hold on the extracted route.
+
+T12 is T11's clock tree routed again with that change (commit ``e00d432``),
+and T13 is T12's route with an ECO stage that repairs to a setup margin of
+3 ps, since sign-off read T12 0.1 ps short on three feature-input ends where
+the flow's extraction had every path at +1.2 ps or more (commit
+``f99c059``). Both ECO stages took 11 to 14 minutes, against 48 for T11's.
+
+=====  ======================================  =========  ========  =====  =======================  ========================
+Run    Change                                  GR hold    Overflow  DRC    ECO stage (flow)         Sign-off slack check
+=====  ======================================  =========  ========  =====  =======================  ========================
+T11    ECO with the last gains                 9,330      44        0      -8.4 ps, hold +8.3 ps    -0.38 ps, hold +7.6 ps
+T12    no port hold repair at global route     7,590      39        0      +1.2 ps, hold +10.1 ps   -0.097 ps, hold +5.7 ps
+T13    and an ECO setup margin of 3 ps         7,590      39        0      +5.3 ps, hold +4.5 ps    +7.5 ps, hold +4.3 ps
+=====  ======================================  =========  ========  =====  =======================  ========================
+
+Global route found 712 hold endpoints in T12 against 1,266 in T11. The
+routed layouts hold 108,615 cells without fill in T12 (108,616 in T13)
+against 109,925 in T11, and 16,580 hold buffers (16,567) against 17,890
+(instances named by the hold repair, counted in the routed DEF). T12's sign-off miss:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 1682 s
+           fail setup/func/SS: -9.7e-05 ns (at least 0), feat_tvalid to u_dispatch.buffer_data[201]$_DFFE_PP_/D;
+                3 of 40713 endpoints miss, by 0.000172 ns in all
+   figures: period_ns=0.714 setup_slack_ns=-9.7e-05 hold_slack_ns=0.005697
+
+The path is the stream's valid through its enable tree (a fan-out of 40)
+and the buffer's load multiplexer, with three hold buffers left at the
+register's D pin (two from the clock stage, one from the ECO stage). T13's
+ECO stage ended its rounds with hold short of its own 10 ps margin
+("The rounds end short of the target (hold), since they mend nothing
+more"), at +4.5 ps on a crossbar scan input.
+
+The sign-off command's slack and electrical checks on T13 (six jobs,
+``build/signoff/cody_lss.t13slack``) pass:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed, 2053 s
+   figures: period_ns=0.714 setup_slack_ns=0.007474 hold_slack_ns=0.004319
 
 Not done
 ========
