@@ -147,7 +147,7 @@ load.
 The pins of the north and south edges lie on M7 within 100 um (north) and
 120 um (south) of the middle of the edge. The through-bus pins lie on M4
 and M6 within 40 um of the middle of the gap row that the bus crosses
-(151.4 to 183.1 um from the south edge in run T10). The table below gives
+(151.4 to 183.1 um from the south edge in run T13). The table below gives
 every port's edge, layers and span.
 
 .. include:: integration_ports.rst
