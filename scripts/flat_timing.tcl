@@ -38,6 +38,15 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# The top's port budgets count from the mean clock arrival at its own
+# registers, as sign-off takes it with the partitions as macros. Linked
+# flat, the mean takes in the partitions' registers too (274.6 against
+# 318.1 ps at FF on T13), which moves every budget, so the ports are left
+# to the sign-off slack check, and this session judges the paths between
+# registers and macros of both levels.
+set_false_path -from [all_inputs]
+set_false_path -to [all_outputs]
+
 # every net with a load has parasitics
 set annotation [report_parasitic_annotation]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
