@@ -320,44 +320,44 @@ pins                        north and south on M7, west and east on M4 and M6
 Timing figures
 ==============
 
-The figures below are those of run H4 (hand-off run record), which read
-back the hand-off views of T11, the final top on the signed-off partition
-R9. Its setup slack at SS is negative, so they show where the macro stands
-and are not limits for the chip. All are read from the hand-off files.
-The top's slacks are the timer's, with the partitions by their timing
-views, and the flat slacks the layout tool's, with the partition's netlist
-and parasitics under each instance. The arrivals are the timer's, from the
-session that wrote each corner's constraints.
+The figures below are those of run H5 (hand-off run record), which read
+back the hand-off views of T13, the final top on the signed-off partition
+R9. They show where the macro stands and are not limits for the chip. All
+are read from the hand-off files. The top's slacks are the timer's, with
+the partitions by their timing views, and the flat slacks the layout
+tool's, with the partition's netlist and parasitics under each instance.
+The arrivals are the timer's, from the session that wrote each corner's
+constraints.
 
 ======================================  ==========  ==========  ==========
 Figure (functional mode)                SS          TT          FF
 ======================================  ==========  ==========  ==========
-mean arrival of ``clk`` at registers    498.1 ps    383.4 ps    318.1 ps
-mean arrival of ``ctrl_clk``            520.2 ps    381.4 ps    299.6 ps
-setup slack, top                        -8.5 ps     112.1 ps    168.4 ps
-hold slack, top                         22.6 ps     13.9 ps     8.3 ps
-setup slack, flat                       -8.4 ps     111.7 ps    168.2 ps
-hold slack, flat                        12.9 ps     7.6 ps      4.8 ps
-``clk`` to ``ctrl_clk``, setup slack    295.1 ps    396.3 ps    446.9 ps
-``clk`` to ``ctrl_clk``, hold slack     29.5 ps     32.2 ps     37.4 ps
-``ctrl_clk`` to ``clk``, setup slack    14.6 ps     226.6 ps    329.8 ps
-``ctrl_clk`` to ``clk``, hold slack     123.2 ps    65.6 ps     26.6 ps
+mean arrival of ``clk`` at registers    496.8 ps    382.7 ps    317.6 ps
+mean arrival of ``ctrl_clk``            521.5 ps    382.2 ps    300.1 ps
+setup slack, top                        4.8 ps      116.0 ps    176.2 ps
+hold slack, top                         20.5 ps     11.6 ps     4.6 ps
+setup slack, flat                       4.6 ps      115.8 ps    176.0 ps
+hold slack, flat                        12.9 ps     7.6 ps      4.5 ps
+``clk`` to ``ctrl_clk``, setup slack    299.9 ps    396.8 ps    445.6 ps
+``clk`` to ``ctrl_clk``, hold slack     25.3 ps     31.0 ps     34.0 ps
+``ctrl_clk`` to ``clk``, setup slack    17.5 ps     227.3 ps    331.3 ps
+``ctrl_clk`` to ``clk``, hold slack     125.1 ps    65.8 ps     29.2 ps
 ======================================  ==========  ==========  ==========
 
-The worst setup path at SS runs from ``u_bank2.ret_valid`` to the
-crossbar's return register ``u_xbar.tap_data[1118]``. The flat hold slack
-at SS, TT and FF is lower than the top's because it includes the
-partition's own paths, whose worst hold is 4.8 ps at FF. The arrivals are
-those at which the port budgets of each corner's constraints count, so a
-chip register that talks to a ``clk`` port should see its clock edge
-498.1 ps after the edge at the ``clk`` port at SS. An earlier or a later
-edge there moves time between the chip's budget and the macro's.
+The worst setup path at SS runs from the feature stream's ``feat_tvalid``
+into the dispatcher's buffer (``u_dispatch.buffer_data[174]``). The flat
+hold slack at SS and TT is lower than the top's because it includes the
+partition's own paths. The arrivals are those at which the port budgets of
+each corner's constraints count, so a chip register that talks to a
+``clk`` port should see its clock edge 496.8 ps after the edge at the
+``clk`` port at SS. An earlier or a later edge there moves time between the
+chip's budget and the macro's.
 
 No port's arc in the timing views passes a line cache macro, because every
-port is registered ahead of and behind the macros. In H4 the minimum period
-of the SS view is set between two registers (``u_bank2.ret_valid`` to
-``u_xbar.tap_data[1118]``, -8.4 ps in the view's session). Those of the TT
-and FF views run from a refill register into the write data of a line
-cache macro (173.7 and 244.8 ps of slack). The macros' only timing view is
-typical, so these two views mark the ``clk`` pin's arcs as estimates in a
-comment, and their libraries' comments say so.
+port is registered ahead of and behind the macros. In H5 the minimum period
+of each view is set by a path into a line cache macro: at SS from a
+crossbar queue register into a bank's address (5.3 ps of slack in the
+view's session), at TT and FF from a refill register into the write data
+(176.1 and 232.8 ps). The macros' only timing view is typical, so these
+views mark the ``clk`` pin's arcs as estimates in a comment, and their
+libraries' comments say so.

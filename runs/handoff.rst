@@ -148,7 +148,7 @@ H4, the hand-off of T11
 
 H4 ran ``make handoff`` at three threads on a copy of the build of T11 and
 R9 (top DEF sha256 ``08cacbbcd848``), first with the scripts of ``1ac2348``
-(16 minutes) and then with those of ``53a4364`` (35 minutes). With the
+(16 minutes) and then with those of ``dcf1240`` (35 minutes). With the
 former scripts all 13 slack comparisons passed on T11, because its worst
 path at every corner and in both modes runs between two registers, where
 no port budget enters. The causes of H3's failures were therefore traced on
@@ -185,7 +185,7 @@ final stage loads two corners, so its choice need not be the same, and it
 read 9.1 ps more on the same layout. Its log does not name the register,
 so this cause is inferred and was not shown on T10.
 
-Commit ``53a4364`` writes the constraints in the timer, one file a mode and
+Commit ``dcf1240`` writes the constraints in the timer, one file a mode and
 corner (``cody_lss_func_slow.sdc`` and so on), each in a session with that
 corner's libraries alone and the parasitics read ahead of the constraints,
 as sign-off reads them. The figures to reproduce are taken in the same
@@ -261,6 +261,28 @@ still sets the layout tool, with two corners and its own reference
 register, against the timer, and on a layout whose worst path ends at a
 port it can differ by the amounts above. Sign-off's own figures were not
 compared with the hand-off set.
+
+H5, the hand-off of T13
+=======================
+
+H5 ran ``make handoff`` at three threads on a copy of the build of T13 and
+R9 (top DEF sha256 ``bb64a5f29018``), with the scripts of commit
+``025363c``, in 35 minutes beside a whole sign-off run of T13 and a CI run.
+Every view was written and read back, and every comparison passed (0
+failures in the log). The functional mode's lines:
+
+.. code-block:: text
+
+   PASS  handoff/top/func/slow/writer/setup: 4.8 ps against 4.8 ps, 0.0 ps apart (at most 5)
+   PASS  handoff/top/func/slow/flow/setup: 4.8 ps against 5.3 ps, 0.5 ps apart (at most 5)
+   PASS  handoff/top/func/slow/flow/hold: 20.5 ps against 20.5 ps, 0.0 ps apart (at most 5)
+   PASS  handoff/top/func/typical/writer/setup: 116.0 ps against 116.0 ps, 0.0 ps apart (at most 5)
+   PASS  handoff/top/func/fast/writer/hold: 4.6 ps against 4.6 ps, 0.0 ps apart (at most 5)
+   PASS  handoff/top/func/fast/flow/hold: 4.6 ps against 4.5 ps, 0.1 ps apart (at most 5)
+
+The sign-off command's slack check on T13 read setup +7.5 ps and hold
++4.3 ps, the hand-off read-back +4.8 ps and +4.6 ps. The integration
+notes' timing table takes H5's figures.
 
 Not checked
 ===========
