@@ -214,8 +214,10 @@ equiv-%: build/%/$(EQUIV_STAGE).odb
 # the sign-off command's checks of a routed layout that CI holds: constraints
 # that match nothing, unconstrained ends, macros, supplies, routing and slack
 lss_part_LAYOUT_CHECKS := sdc,constrained,exceptions,placement,macros,grid,routing,slack
-cody_lss_LAYOUT_CHECKS := sdc,constrained,exceptions,placement,macros,grid,routing,slack
-# the top's layout checks come last in CI, with the machine to themselves
+# The top's routing check works through its tiles one at a time for about
+# half an hour, so it runs on its own beside the other layout checks, which
+# come last in CI with the machine to themselves.
+cody_lss_LAYOUT_CHECKS := sdc,constrained,exceptions,placement,macros,grid,slack
 cody_lss_LAYOUT_JOBS := 8
 layout: $(addprefix layout-,$(LEVELS))
 # the top's sign-off runs time the partition at all three corners
@@ -223,6 +225,8 @@ early-cody_lss layout-cody_lss slack-cody_lss signoff-cody_lss: $(PART_VIEWS) bu
 layout-%: build/%/8_final.odb
 	$(SIGNOFF) run signoff/$*.toml --only $($*_LAYOUT_CHECKS) -j $(or $($*_LAYOUT_JOBS),$(SIGNOFF_JOBS)) \
 	    --out build/signoff/$*.layout
+routing-%: build/%/8_final.odb
+	$(SIGNOFF) run signoff/$*.toml --only routing --out build/signoff/$*.routing
 
 # own simulation checks, on the netlists of NETLIST_STAGE
 NETLIST_STAGE ?= 8_final
@@ -434,7 +438,7 @@ ci:
 	$(MAKE) -k -j $(CI_JOBS) SIGNOFF="$(CI_SIGNOFF)" ci-all
 ci-all: build/cody_lss/8_final.gds abstract verify ci-partition ci-top checks-ci checks-selftest
 ci-partition: early-lss_part rules-lss_part equiv-lss_part layout-lss_part
-ci-top: early-cody_lss rules-cody_lss equiv-cody_lss layout-cody_lss
+ci-top: early-cody_lss rules-cody_lss equiv-cody_lss layout-cody_lss routing-cody_lss
 
 # every level from a clean build to GDS, the whole sign-off run of each and
 # the project's own checks
