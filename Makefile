@@ -164,6 +164,11 @@ endef
 $(eval $(call level_stages,lss_part))
 $(eval $(call level_stages,cody_lss))
 
+# files that a stage writes beside its database, so that a check that reads
+# them waits for the stage
+build/%/4_place.v build/%/4_place.log build/%/4_place.def: build/%/4_place.odb ;
+build/%/8_final.v build/%/8_final.def build/%/8_final.spef: build/%/8_final.odb ;
+
 # partition views from its routed layout, one session a corner so that each
 # view keeps its own clock to output
 PART_VIEWS := build/lss_part/lss_part_slow.lib build/lss_part/lss_part_typical.lib build/lss_part/lss_part_fast.lib
