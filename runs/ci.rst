@@ -1,0 +1,72 @@
+=======
+CI runs
+=======
+
+Each run is ``.ci/run`` in a fresh clone of the commit named, started with
+``env -i PATH=$PATH HOME=$(mktemp -d)``, with the flows at eight threads
+and four make jobs (``CI_JOBS``). The times are wall times on the machine
+that holds the run records.
+
+C1, the one-step CI
+===================
+
+C1 ran commit ``90ff61a``, the first with CI as one make run. Other runs
+went on beside it the whole time: the whole sign-off run of T13 (four
+jobs), the hand-off run H5 (three threads), and for its first 45 minutes
+the slack checks of T12 and T13. It was stopped after 6,138 s (102
+minutes), with the top's routing check still running.
+
+==========================================  ==============
+Step                                        Finished after
+==========================================  ==============
+partition's flow, synthesis to GDS          4.5 minutes
+partition's slow and fast views, abstract   4.6 minutes
+top's placement                             7.0 minutes
+top's global route                          10.7 minutes
+top's detailed route                        29.4 minutes
+top's ECO stage                             38.1 minutes
+top's final stage and GDS                   44.0 minutes
+==========================================  ==============
+
+Both levels came out bit for bit as the run records' layouts: the
+partition's DEF as R9's (sha256 ``b85e1e3dfa79``) and the top's as T13's
+(``bb64a5f29018``), although the unused procedure had left the layout
+hooks since R9 was built, so every stage ran again.
+
+Three checks failed, and all three are mended in later commits:
+
+.. code-block:: text
+
+   make[1]: *** No rule to make target 'build/lss_part/4_place.v', needed by 'scan-shift-selftest'.
+   SIGNOFF FAIL cody_lss (not signed off): 1 passed; failed: sdc, constrained, exceptions
+   FAIL  flat_timing/slow/setup: worst slack -19.0 ps
+   FAIL  flat_timing/fast/hold: worst slack -6.9 ps
+
+The scan-shift self-test reads the partition's placed netlist, which no
+rule made, so in one make run it started before the partition was placed;
+commit ``08e7122`` makes the files that a stage writes beside its database
+depend on it.
+
+The second is the top's early run, whose constraint checks time the
+partition at TT, a view that no target of the one-step CI built (the
+former first step had built it with ``abstract``); commit ``79f8691``
+builds it and makes the top's sign-off runs wait for all three views. The
+typical view was then built by hand in the clone, so that the top's layout
+checks could run. The third is the project's flat timing, which took the
+top's port budgets from the mean clock arrival over both levels' registers
+(274.6 against 318.1 ps at FF), and so moved every budget; commit
+``0eccb10`` leaves the ports to the sign-off slack check and judges the
+paths between registers and macros, which pass on T13 and R9 (setup
++5.3 ps, hold +12.9 ps at SS and +4.5 ps at FF).
+
+Everything else that finished passed: the lock, design, bench and coverage
+checks of both levels, the top's mutants (989 s), the partition's early,
+rule, equivalence and layout checks, the top's rule check, the own checks
+of bank access, through-bus, reset and scan shift, the self-tests of the
+reset, bank access, through-bus, floorplan and flat timing checks,
+and of the top's layout checks placement, supplies, macros and slack (36
+of 36 items). The top's routing check had finished its first tile only,
+since its tiles, which run one at a time, waited 38 minutes for a slot
+behind the other layout checks; commit ``353c198`` gives it a sign-off run
+of its own.
+
