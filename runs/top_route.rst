@@ -386,17 +386,61 @@ The sign-off command's slack and electrical checks on T13 (six jobs,
    PASS  slack        36 of 36 items passed, 2053 s
    figures: period_ns=0.714 setup_slack_ns=0.007474 hold_slack_ns=0.004319
 
+Whole sign-off run of T13
+=========================
+
+``signoff run signoff/cody_lss.toml -j 4 --record`` on T13 with R9
+(``build/signoff/cody_lss.full``), beside the CI runs C1 and C2 and the
+hand-off run H5. The checks as they stood when the run was stopped:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 81 s
+   PASS  structure    7 of 7 items passed, 86 s
+   PASS  design       14 of 14 items passed, 100 s
+   PASS  equiv        6 of 6 items passed, 318 s
+   PASS  coverage     3 of 3 items passed, 401 s
+   PASS  crossings    5 of 5 items passed, 456 s
+   PASS  bench        16 of 16 items passed, 885 s
+   PASS  rtl          6 of 6 items passed, 902 s
+   PASS  grid         7 of 7 items passed, 1059 s
+   PASS  lvs          7 of 7 items passed, 2067 s
+   PASS  power        4 of 4 items passed, 2452 s
+   PASS  placement    4 of 4 items passed, 2506 s
+   PASS  gatesim      24 of 24 items passed, 3842 s
+   PASS  macros       11 of 11 items passed, 3995 s
+   PASS  electrical   13 of 13 items passed, 4104 s
+   PASS  parasitics   3 of 3 items passed, 4109 s
+   PASS  slack        36 of 36 items passed, 4115 s
+   PASS  corners      11 of 11 items passed, 4115 s
+   PASS  ir           2 of 2 items passed, 4299 s
+
+The run was stopped after 7,000 s, with DRC at 115 of its 327
+windows (about 1.3 windows a minute beside the CI run), its routing check
+still waiting for a slot, the constraint audits of both modes at SS past
+45 minutes, and mutants, clocks, levels, goals and faults not reached.
+Its ``--record`` line was therefore not written, and ``runs/signoff.csv``
+still holds R9's. The static drop read 1.82% on VDD and 1.58% on VSS (at
+(354.7, 225.5) and (354.6, 246.2) um, against 2.0%), the workload 65.78
+cycles a pixel on the RTL and on the routed netlist, and the slack check
+setup +7.5 ps and hold +4.3 ps, as its slack check alone had.
+
+The DRC windows that finished hold raw markers of the deck, mostly of the
+via and wide-wire classes that the kit's stock blocks also break, but also
+66 of M4.S.2 in two windows, 40 of M4.W.5 and 209 of GCUT.AUX.1. These
+were not judged, since the check did not finish; they are the first thing
+to read in the next whole run. The checks that CI run C2 made on the same
+layout (T13's DEF, bit for bit) stand for the routing, constraint and
+mutant checks (CI run record).
+
 Not done
 ========
 
-The top is not signed off. No whole sign-off run of T11 has been made, so
-its drop, DRC and the rest stand on the flow's figures and on T10's partial
-run.
-Open, in order: close the crossbar's return path of T11 (the ECO stage's
-last gains, or the return registers placed nearer the bank outputs), then
-T11's whole run; the top's static drop with the cut supply pins has not
-been measured by the sign-off command (T8 read 4.36% and 4.66% with whole
-strips); the die is 1.3% over its goal with held taps (pending list).
+The top is not signed off. Its outline is 1.3% over the goal of RTL
+freeze with held taps (pending list), so no release run can pass, and
+the whole run of T13 did not finish (above). The placed setup target of
+5% at the top is still missed by placement's estimate (pending list).
 
 Whole sign-off run of T3
 ========================
