@@ -78,6 +78,8 @@ H2     cody_lss  hand-off views read back    -11.4     n/a       +10.1      n/a 
 H3     cody_lss  hand-off of T10             n/a       n/a       n/a        n/a       n/a     n/a        hand-off
 H4     cody_lss  hand-off of T11             -8.5      n/a       +8.3       n/a       n/a     n/a        hand-off
 H5     cody_lss  hand-off of T13             +4.8      n/a       +4.6       n/a       n/a     n/a        hand-off
+C1     both      CI, one make run, stopped   n/a       n/a       n/a        n/a       n/a     n/a        CI runs
+C2     both      CI after three fixes        +7.5      0         +4.3       n/a       0       n/a        CI runs
 =====  ========  ==========================  ========  ========  =========  ========  ======  =========  ========================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.

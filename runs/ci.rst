@@ -70,3 +70,32 @@ since its tiles, which run one at a time, waited 38 minutes for a slot
 behind the other layout checks; commit ``353c198`` gives it a sign-off run
 of its own.
 
+C2, the mended CI
+=================
+
+C2 ran commit ``08e7122`` the same way, beside the whole sign-off run of
+T13 for its first 50 minutes and alone after that. Both levels came out as
+R9 and T13 again; the top's final stage ended 40 minutes in. Every check
+that had finished by the time this record was written passed: the lock,
+design, bench and coverage checks of both levels, the top's mutants, both
+levels' early, rule and equivalence checks, the partition's layout checks,
+the top's placement, supply, macro and slack checks and its routing check
+(6 of 6 items, in a run of its own), the own checks of reset, bank access,
+through-bus, scan shift on both levels and flat timing (setup +5.3 ps,
+hold +12.9 ps at SS and +4.5 ps at FF), and every self-test:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1694 s
+   PASS  macros       11 of 11 items passed, 2052 s
+   PASS  slack        36 of 36 items passed, 2060 s
+   PASS  flat_timing/fast/hold: worst slack 4.5 ps
+   PASS  own_check selftest: an unlisted failing check fails
+
+At the time of writing, 97 minutes in, only the top's layout constraint
+audits at SS (functional and shift mode, 22 minutes so far) were still
+running, so C2's end and its total time are not on record. The audits
+took 4 minutes at the top's placement (early run) and 33 minutes for the
+partition's layout beside other runs; at the routed top they are the last
+step of CI's longest chain.
+

@@ -296,4 +296,5 @@ three corners, where the sign-off run picks one a corner. From H4 on each
 corner has its own file, and no check compares its register with the one
 that sign-off picks. The flat sessions ran in the layout tool and not in
 ``sta``, and they have no figure to reproduce, only a complete annotation.
-The measured IR drops of the integration notes are left as ``FIGURE_`` entries.
+The integration notes take their measured drops from the sign-off runs R9
+and T13, not from the hand-off set.
