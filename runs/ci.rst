@@ -99,3 +99,7 @@ took 4 minutes at the top's placement (early run) and 33 minutes for the
 partition's layout beside other runs; at the routed top they are the last
 step of CI's longest chain.
 
+Since those audits were the last step of CI's longest chain, commit
+``3792b62`` leaves the routed top's constraint checks to the whole
+sign-off run; CI keeps them on the top's placement (early run, 11 minutes
+in C2) and on the partition's routed layout.
