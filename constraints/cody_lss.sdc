@@ -87,6 +87,10 @@ set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the line cache macros have a typical view only
+# the line cache macros have a typical view only: their arcs, and their
+# setup and hold checks (a larger check is the pessimistic side of both),
+# are derated by 10%
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram7_256x256]

@@ -70,6 +70,10 @@ if {$timing_mode eq "func"} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the register files have a typical view only
+# the register files have a typical view only: their arcs, and their setup
+# and hold checks (a larger check is the pessimistic side of both), are
+# derated by 10%
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
