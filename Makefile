@@ -217,15 +217,16 @@ equiv-%: build/%/$(EQUIV_STAGE).odb
 	    CLOCKS="$($*_CLOCKS)" $(PROVE_NETLIST) $* build/$*/$(EQUIV_STAGE).v
 
 # the sign-off command's checks of a routed layout that CI holds: constraints
-# that match nothing, unconstrained ends, macros, supplies, routing and slack
-lss_part_LAYOUT_CHECKS := sdc,constrained,exceptions,placement,macros,grid,routing,slack
+# that match nothing, unconstrained ends, macros, supplies, routing, slack and
+# the built clock tree with its port registers
+lss_part_LAYOUT_CHECKS := sdc,constrained,exceptions,placement,macros,grid,routing,slack,clocks
 # The top's routing check works through its tiles one at a time for about
 # half an hour, so it runs on its own beside the other layout checks, which
 # come last in CI with the machine to themselves. The top's constraint
 # checks run on its placement (early run) and in the whole sign-off run: on
 # the routed top their audits took over 40 minutes in CI run C2, the last
 # step of its longest chain.
-cody_lss_LAYOUT_CHECKS := placement,macros,grid,slack
+cody_lss_LAYOUT_CHECKS := placement,macros,grid,slack,clocks
 cody_lss_LAYOUT_JOBS := 8
 layout: $(addprefix layout-,$(LEVELS))
 # the top's sign-off runs time the partition at all three corners
