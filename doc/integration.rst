@@ -106,11 +106,12 @@ register at the north edge before it reaches the read channel tracker.
 
 ``rst_n`` alone aborts the frame and empties the core, which then needs a
 new commit and refuses feature beats until one with ``feat_tuser``. It
-leaves the registers and the through-bus alone. ``ctrl_rst_n`` alone returns
-the registers to their reset values and clears a waiting commit, and a
-running frame goes on with its own copy. ``noc_rst_n`` alone makes the
-refill fetch again every row that was requested and not filled. The
-complete rules are in the interface specification, section Resets alone.
+leaves the through-bus and the registers that software writes alone.
+``ctrl_rst_n`` alone returns the registers that software writes to their
+reset values and clears a waiting commit, and a running frame goes on with
+its own copy. ``noc_rst_n`` alone makes the refill fetch again every row
+that was requested and not filled. The complete rules are in the interface
+specification, section Resets alone.
 
 Ports
 =====

@@ -41,10 +41,11 @@ bin 32(b - 1) + k (signed); bytes for bins 112 to 127 are ignored. Pixels
 come in raster order, 360 a row and 232 rows a frame.
 
 ``feat_tuser`` is read only on a pixel's first beat, where it starts a new
-frame at pixel (0, 0). ``feat_tlast`` is checked only: when it is not set on
-exactly the last beat of pixel x = 359, STREAM_ERROR is set and the beat is
-taken as if it were right. Beats after a frame's last pixel and before the
-next ``feat_tuser`` are accepted and discarded.
+frame at pixel (0, 0). ``feat_tlast`` is checked only on the beats of a
+frame. When it is not set on exactly the last beat of pixel x = 359,
+STREAM_ERROR is set and the beat is taken as if it were right. Beats after a
+frame's last pixel and before the next ``feat_tuser`` are accepted and
+discarded.
 
 Probability stream (AXI4-Stream master, ``clk``, south edge)
 -------------------------------------------------------------
@@ -141,7 +142,8 @@ Port                Dir  Width  Description
 ==================  ===  =====  ===============================================
 
 The slave takes one write and one read at a time. Address bits 1:0 are
-ignored. A write honours ``csr_wstrb``. An access to an address not in the
+ignored. A write honours ``csr_wstrb``. Bits that the map does not name read
+as zero, and writes to them are ignored. An access to an address not in the
 register map gets SLVERR; a write there changes nothing and a read returns
 zero. A write to a read-only register gets OKAY and changes nothing.
 
@@ -167,7 +169,8 @@ Offset      Name              Access  Reset        Description
 ==========  ================  ======  ===========  ==============================
 0x000       ID                RO      0x4C535301
 0x008       STATUS            RO                   see below
-0x00C       COMMIT            WO                   bit 0: commit the pending set
+0x00C       COMMIT            WO                   bit 0: commit the pending set,
+                                                   reads as zero
 0x010       IRQ_STATUS        W1C     0            see below
 0x014       IRQ_ENABLE        RW      0            one enable a status bit
 0x018       OUTSIDE_COUNT     RO      0            taps outside since the last
@@ -185,7 +188,8 @@ STATUS: bit 0 CORE_RESET (the core is in ``rst_n``), bit 1 FRAME_ACTIVE (a
 frame has started, and its pixel (359, 231) or another pixel that it accepted
 has not yet left; a frame that a new ``feat_tuser`` cuts short stays active
 until the next frame starts), bit 2
-COMMIT_WAITING, bit 3 NOC_OWED (read beats are owed).
+COMMIT_WAITING, bit 3 NOC_OWED (an AR waits for ``noc_arready`` or read beats
+are owed).
 
 IRQ_STATUS bits, each set by its event and cleared by writing 1:
 
@@ -210,7 +214,8 @@ exactly one frame:
 
 * A COMMIT write when no commit is waiting copies the pending set into the
   committed set and sets COMMIT_WAITING. A COMMIT write while one is waiting
-  changes nothing and sets COMMIT_OVERRUN.
+  changes nothing and sets COMMIT_OVERRUN. A COMMIT write with bit 0 clear,
+  or without byte 0 strobed, changes nothing.
 * A frame's first beat (``feat_tuser`` high) is held with ``feat_tready`` low
   until every pixel of the previous frame has left on the probability stream
   and a commit is waiting. The frame then takes the commit, which clears
@@ -255,15 +260,18 @@ commit. The feature stream is refused while it is low and afterwards
 discards beats until one with ``feat_tuser``. A probability beat already
 offered stays offered, with its data, until accepted. The read master keeps
 an AR that waits for ``noc_arready`` and accepts and discards every beat
-still owed; it issues no new AR until none is owed. The registers and the
-through-bus are not touched. STATUS.CORE_RESET reads 1 while the core is in
-reset. If ``rst_n`` falls while a frame is taking a commit and before
-COMMIT_WAITING has cleared, the commit stays waiting and the next frame takes
-it.
+still owed; it issues no new AR until none is owed. ``rst_n`` clears
+FRAME_ACTIVE. The other registers, apart from the two counts under Register
+map, and the through-bus are not touched. STATUS.CORE_RESET reads 1 while the
+core is in reset. A commit whose FRAME_TAKEN is set has been taken, also when
+``rst_n`` fell at the port up to five ``clk`` cycles before. If ``rst_n``
+falls earlier, the commit stays waiting and the next frame takes it.
 
-``ctrl_rst_n`` alone returns the registers to their reset values and clears a
-waiting commit. It never disturbs a running frame, which works from its own
-copy. The AXI4-Lite port is refused while it is low.
+``ctrl_rst_n`` alone returns IRQ_STATUS, IRQ_ENABLE and the pending
+registers to their reset values and clears a waiting commit. OUTSIDE_COUNT
+and FRAME_COUNT are core state and keep their values. ``ctrl_rst_n`` never
+disturbs a running frame, which works from its own copy. The AXI4-Lite port
+is refused while it is low.
 
 ``noc_rst_n`` alone clears the read channel tracker: the held AR and the count
 of owed beats. Every row that was requested and not yet filled is marked not
@@ -274,5 +282,5 @@ frame then goes on.
 Through-bus. Nothing else sees it.
 
 ``prob_rst_n`` alone clears the probability output register, and with it an
-offered beat. The pixel that beat belonged to is lost; following beats and
-pixels are offered as usual.
+offered beat. No other beat is dropped. The rest of that beat's pixel is
+offered as usual, so the sink sees the pixel short.

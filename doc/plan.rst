@@ -485,7 +485,8 @@ Reset              Domain      What it clears                              Minim
 =================  ==========  ==========================================  ===============
 ``rst_n``          ``clk``     the core: every queue, lane, buffer         16 ``clk``
                                pointer and frame state
-``ctrl_rst_n``     ctrl_clk    the registers and the waiting commit        8 ``ctrl_clk``
+``ctrl_rst_n``     ctrl_clk    the registers that software writes and      8 ``ctrl_clk``
+                               the waiting commit
 ``noc_rst_n``      ``clk``     the read channel tracker                    2 ``clk``
 ``npu_w_rst_n``    ``clk``     the two through-bus stations' valid bits    2 ``clk``
 ``prob_rst_n``     ``clk``     the probability stream's output register    2 ``clk``
