@@ -126,6 +126,9 @@ CASES = [
     # window but in the same slots, banks and words
     Case("alias", None, None, 1, 32, 1, 0x10000000, off=0, feature_scale=64,
          pose=plane_pose((1.0, 0.0, 0.5, 0.0), (0.0, 0.0, 18.5, -15.0))),
+    # every sample is invalid (p_2 stays 0), so a result depends on the pixel's logits alone and the
+    # row of pixels stands for every row of a whole frame
+    Case("whole", None, None, 1, 33, 1, 0x10000000, off=0, pose=[0] * 12),
 ] + [rate_case(name, row, off, 20 + n) for n, (name, row, off, _) in enumerate(RATE_SETS)]
 
 

@@ -148,6 +148,8 @@ module cody_lss_tb;
       "commit": test_commit();
       "errors": test_errors();
       "refill": test_refill();
+      "frame_active": test_frame_active();
+      "frame_restart": test_frame_restart();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 

@@ -99,8 +99,20 @@
     segment.first = first;
     segment.count = count;
     segment.origin = 0;
+    segment.discard = 0;
     feat_plan.push_back(segment);
     prob_plan.push_back(segment);
+  endtask
+
+  // beats after a frame that belong to no pixel, for the block to accept and discard
+  task automatic stream_discard(input int beats);
+    segment_t segment;
+    segment.slot = 0;
+    segment.first = 0;
+    segment.count = 0;
+    segment.origin = 0;
+    segment.discard = beats;
+    feat_plan.push_back(segment);
   endtask
 
   // a frame of one weight set, whose pixels follow those of the sets before it
@@ -110,6 +122,7 @@
     segment.first = set * case_set_pixels[slot];
     segment.count = case_set_pixels[slot];
     segment.origin = segment.first;
+    segment.discard = 0;
     feat_plan.push_back(segment);
     prob_plan.push_back(segment);
   endtask
@@ -180,12 +193,22 @@
     if (!feat_offered || feat_tuser !== 1'b1) fail("the frame's first beat is not on offer");
   endtask
 
+  // OUTSIDE_COUNT after the first pixels of a frame, which may take the case's pixels more than once
+  function automatic logic [31:0] frame_outside(input int slot, input int pixels);
+    longint unsigned total;
+    int rest;
+    total = longint'(pixels / case_pixels[slot]) * outside_mem[slot * MAX_PIXELS + case_pixels[slot] - 1];
+    rest = pixels % case_pixels[slot];
+    if (rest > 0) total += outside_mem[slot * MAX_PIXELS + rest - 1];
+    return total > 64'hFFFF_FFFF ? 32'hFFFF_FFFF : 32'(total);
+  endfunction
+
   task automatic expect_frame_end(input int slot, input int pixels, input int frames, input logic [31:0] irq_status);
     wait_noc_quiet();
     wait_ctrl(8);
     // the bench streams only the first rows, so the frame stays open and FRAME_ACTIVE is not judged here
     expect_reg(ADDR_STATUS, 32'h0, 32'hD, "STATUS at the end of a frame");
-    expect_reg(ADDR_OUTSIDE_COUNT, outside_mem[slot * MAX_PIXELS + pixels - 1], '1, "OUTSIDE_COUNT");
+    expect_reg(ADDR_OUTSIDE_COUNT, frame_outside(slot, pixels), '1, "OUTSIDE_COUNT");
     expect_reg(ADDR_FRAME_COUNT, frames, '1, "FRAME_COUNT");
     expect_reg(ADDR_IRQ_STATUS, irq_status, 32'h1F, "IRQ_STATUS");
   endtask

@@ -1,10 +1,22 @@
-  // pixels of a case, in raster order from pixel first; the frame's pixel (0, 0) is pixel origin
+  // pixels of a case, in raster order from pixel first; the frame's pixel (0, 0) is pixel origin.
+  // With discard set, that many beats between frames instead, which carry no pixel.
   typedef struct {
     int slot;
     int first;
     int count;
     int origin;
+    int discard;
   } segment_t;
+
+  // a frame longer than its case takes the case's pixels again, which suits only a case whose
+  // results do not depend on the position
+  function automatic int case_pixel(int slot, int pixel);
+    return pixel % case_pixels[slot];
+  endfunction
+
+  function automatic int segment_beats(segment_t segment);
+    return segment.discard > 0 ? segment.discard : segment.count * 5;
+  endfunction
 
   // feature stream source
   segment_t feat_plan [$];
@@ -16,6 +28,7 @@
   bit feat_tlast_flip [int];
   bit feat_tuser_extra [int];
   int feat_beats_sent = 0;
+  int feat_beats_discarded = 0;
   int feat_frames_sent = 0;
   int feat_mark_beat = -1;
   longint unsigned feat_mark_cycle = 0;
@@ -38,9 +51,16 @@
       if (feat_plan.size() > 0 && !feat_hold && pixel * 5 + beat != feat_hold_beat &&
           !chance(RANDOM_FEAT, feat_gap_percent)) begin
         key = pixel * 5 + beat;
-        feat_tdata = feat_mem[feat_plan[0].slot * MAX_PIXELS * 5 + feat_plan[0].origin * 5 + key];
-        feat_tlast = (beat == 4 && pixel % WIDTH == WIDTH - 1) ^ feat_tlast_flip.exists(key);
-        feat_tuser = (beat == 0 && pixel == 0) || feat_tuser_extra.exists(key);
+        if (feat_plan[0].discard > 0) begin
+          feat_tdata = junk256(RANDOM_FEAT);
+          feat_tlast = 1'b0;
+          feat_tuser = 1'b0;
+        end else begin
+          feat_tdata = feat_mem[feat_plan[0].slot * MAX_PIXELS * 5 +
+                                case_pixel(feat_plan[0].slot, feat_plan[0].origin + pixel) * 5 + beat];
+          feat_tlast = (beat == 4 && pixel % WIDTH == WIDTH - 1) ^ feat_tlast_flip.exists(key);
+          feat_tuser = (beat == 0 && pixel == 0) || feat_tuser_extra.exists(key);
+        end
         feat_tvalid = 1'b1;
         feat_offered = 1'b1;
       end else begin
@@ -64,17 +84,21 @@
       feat_offered = 1'b0;
       feat_beats_sent++;
       last_progress = cycle;
-      if (pixel * 5 + feat_index % 5 == feat_mark_beat) feat_mark_cycle = cycle;
-      if (feat_index % 5 == 0 && pixel == 0) begin
-        feat_frame_cycle = cycle;
-        feat_frames_sent++;
-        feat_frame_slot = feat_plan[0].slot;
-        feat_frame_off = int'($signed(regs_mem[feat_frame_slot * REG_WORDS + 12][7:0]));
-        feat_frame_pixels = 0;
+      if (feat_plan[0].discard > 0) begin
+        feat_beats_discarded++;
+      end else begin
+        if (pixel * 5 + feat_index % 5 == feat_mark_beat) feat_mark_cycle = cycle;
+        if (feat_index % 5 == 0 && pixel == 0) begin
+          feat_frame_cycle = cycle;
+          feat_frames_sent++;
+          feat_frame_slot = feat_plan[0].slot;
+          feat_frame_off = int'($signed(regs_mem[feat_frame_slot * REG_WORDS + 12][7:0]));
+          feat_frame_pixels = 0;
+        end
+        if (feat_index % 5 == 4) feat_frame_pixels = pixel + 1;
       end
-      if (feat_index % 5 == 4) feat_frame_pixels = pixel + 1;
       feat_index++;
-      if (feat_index == feat_plan[0].count * 5) begin
+      if (feat_index == segment_beats(feat_plan[0])) begin
         void'(feat_plan.pop_front());
         feat_index = 0;
         if (feat_plan.size() == 0) feat_stop_after = 0;
@@ -104,7 +128,7 @@
     int left;
     left = 0;
     foreach (feat_plan[i]) left += feat_plan[i].count;
-    return left - feat_index / 5;
+    return feat_plan.size() > 0 && feat_plan[0].discard > 0 ? left : left - feat_index / 5;
   endfunction
 
   // probability stream sink and checker
@@ -167,7 +191,7 @@
     slot = prob_plan[0].slot;
     pixel = prob_plan[0].first - prob_plan[0].origin + prob_index / 4;
     beat = prob_index % 4;
-    expected = prob_mem[slot * MAX_PIXELS * 4 + (prob_plan[0].origin + pixel) * 4 + beat];
+    expected = prob_mem[slot * MAX_PIXELS * 4 + case_pixel(slot, prob_plan[0].origin + pixel) * 4 + beat];
 
     if (prob_tdata !== expected) begin
       byte_index = 0;

@@ -644,6 +644,79 @@
     end
   endtask
 
+  // whole frames that end at pixel (359, 231), each followed by beats that are discarded and by the
+  // next frame start, once with its commit written during the whole frame and once without
+  localparam int FRAME_PIXELS = WIDTH * HEIGHT;
+
+  task automatic test_frame_restart();
+    int discards [2] = '{23, 31};
+    logic [31:0] status;
+    logic [31:0] frames;
+    int done;
+    cycle_limit = 12000000;
+    load_case(0, "whole");
+    load_case(1, "turn");
+    load_case(2, "still");
+    noc_latency = 20;
+    power_on(1'b0);
+
+    // the next frame's commit written during the whole frame
+    program_case(0);
+    commit();
+    stream(0, 0, FRAME_PIXELS);
+    stream_discard(discards[0]);
+    stream(1, 0, 100);
+    wait_pixels(1000, 200000);
+    program_case(1);
+    commit();
+    expect_reg(ADDR_STATUS, 32'h1 << COMMIT_WAITING, 32'h1 << COMMIT_WAITING,
+               "STATUS.COMMIT_WAITING during a whole frame");
+
+    wait (feat_frames_sent == 2);
+    if (prob_pixels_done < FRAME_PIXELS)
+      fail($sformatf({"the frame start after a whole frame and %0d discarded beats was taken with %0d of the %0d ",
+                      "pixels before it out"}, discards[0], prob_pixels_done, FRAME_PIXELS));
+    wait_pixels(FRAME_PIXELS, FRAME_PIXELS * 80);
+    wait_ctrl(40);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_FRAME_COUNT, frames);
+    csr_reads_checked += 2;
+    if (status[COMMIT_WAITING] !== 1'b0 || frames !== 32'd2) begin
+      fail($sformatf({"the frame start after a whole frame and %0d discarded beats took no commit: ",
+                      "COMMIT_WAITING %b and FRAME_COUNT %0d once the last pixel before it had left"},
+                     discards[0], status[COMMIT_WAITING], frames));
+      finish_run();
+    end
+    wait_drained(60000);
+    expect_frame_end(1, 100, 2, (32'h1 << FRAME_TAKEN) | (32'h1 << FRAME_DONE));
+    reg_write(ADDR_IRQ_STATUS, 32'h1F);
+
+    // the next frame's commit written only after the whole frame is out
+    program_case(0);
+    commit();
+    stream(0, 0, FRAME_PIXELS);
+    stream_discard(discards[1]);
+    stream(2, 0, 100);
+    done = prob_pixels_done;
+    wait_pixels(done + FRAME_PIXELS, FRAME_PIXELS * 80);
+    wait_noc_quiet();
+    if (feat_frames_sent != 3 || !feat_offered || feat_tuser !== 1'b1) begin
+      fail($sformatf({"the frame start after a whole frame and %0d discarded beats was not held for its commit ",
+                      "(%0d frame starts and %0d discarded beats taken)"},
+                     discards[1], feat_frames_sent, feat_beats_discarded));
+      finish_run();
+    end
+    expect_reg(ADDR_STATUS, 32'h0, 32'hF, "STATUS after a whole frame, with the next start waiting for its commit");
+    expect_reg(ADDR_OUTSIDE_COUNT, frame_outside(0, FRAME_PIXELS), '1, "OUTSIDE_COUNT of a whole frame");
+    expect_reg(ADDR_FRAME_COUNT, 32'h3, '1, "FRAME_COUNT after a whole frame");
+    expect_reg(ADDR_IRQ_STATUS, (32'h1 << FRAME_TAKEN) | (32'h1 << FRAME_DONE), 32'h1F,
+               "IRQ_STATUS after a whole frame");
+    program_case(2);
+    commit();
+    wait_drained(60000);
+    expect_frame_end(2, 100, 4, (32'h1 << FRAME_TAKEN) | (32'h1 << FRAME_DONE));
+  endtask
+
   // taps outside the window and the image
   task automatic test_outside();
     int pixels;
@@ -781,7 +854,8 @@
     // a frame with no commit waiting is held until one comes
     stream(1, 0, 40);
     expect_held(500);
-    expect_reg(ADDR_STATUS, 32'h0, 32'hF, "STATUS while a frame waits for its commit");
+    // the frame before is cut short by the waiting start, so it stays active
+    expect_reg(ADDR_STATUS, 32'h1 << FRAME_ACTIVE, 32'hF, "STATUS while a frame waits for its commit");
     expect_reg(ADDR_FRAME_COUNT, 32'h1, '1, "FRAME_COUNT while a frame waits for its commit");
     expect_irq(1'b0, "before the commit");
     program_case(1);
@@ -806,6 +880,118 @@
     join
     wait_drained(40000);
     expect_frame_end(0, 24, 3, 32'h1 << FRAME_TAKEN);
+
+    check_frame_active(3);
+  endtask
+
+  // STATUS read back to back, each value with the cycle at which its read was taken
+  bit status_watch_on = 1'b0;
+  bit status_watch_idle = 1'b1;
+  longint unsigned status_cycles [$];
+  logic [31:0] status_values [$];
+
+  task automatic watch_status();
+    logic [31:0] value;
+    status_watch_idle = 1'b0;
+    while (status_watch_on) begin
+      reg_read(ADDR_STATUS, value);
+      csr_reads_checked++;
+      status_cycles.push_back(csr_ar_cycle);
+      status_values.push_back(value);
+    end
+    status_watch_idle = 1'b1;
+  endtask
+
+  // FRAME_ACTIVE of frames that a new frame start cuts short, on cases still and turn in slots 0
+  // and 1, after the given number of frames
+  task automatic check_frame_active(input int frames);
+    int ready_percent;
+    int between;
+    longint unsigned first_start;
+    longint unsigned last_out;
+    longint unsigned next_start;
+
+    // the next start with its commit waiting, held only while the pixels before it leave and the
+    // set goes to the partitions
+    ready_percent = csr_ready_percent;
+    csr_ready_percent = 100;
+    status_cycles.delete();
+    status_values.delete();
+    program_case(0);
+    commit();
+    prob_mark_pixel = 50 - 1;
+    stream(0, 0, 50);
+    stream(1, 0, 40);
+    status_watch_on = 1'b1;
+    fork
+      watch_status();
+    join_none
+    wait (feat_frames_sent == frames + 1);
+    first_start = feat_frame_cycle;
+    wait_pixels(prob_pixels_done + 10, 40000);
+    program_case(1);
+    commit();
+    wait (feat_frames_sent == frames + 2);
+    next_start = feat_frame_cycle;
+    last_out = prob_mark_cycle;
+    wait_cycles(100);
+    status_watch_on = 1'b0;
+    wait (status_watch_idle);
+    prob_mark_pixel = -1;
+    csr_ready_percent = ready_percent;
+
+    between = 0;
+    foreach (status_cycles[i]) begin
+      if (status_cycles[i] > first_start + 16 && status_values[i][FRAME_ACTIVE] !== 1'b1)
+        fail($sformatf({"STATUS.FRAME_ACTIVE reads 0 at clk %0d while a frame start that cut a frame short waits: ",
+                        "the last pixel before it left at clk %0d, the start was taken at clk %0d"},
+                       status_cycles[i], last_out, next_start));
+      if (status_cycles[i] >= last_out && status_cycles[i] <= next_start) between++;
+    end
+    if (last_out == 0 || last_out >= next_start) begin
+      fail($sformatf("the last pixel before the frame start at clk %0d was not seen leaving ahead of it", next_start));
+    end else begin
+      if (between < 2)
+        fail($sformatf("only %0d STATUS reads fell in the %0d cycles from the last pixel out to the next frame start",
+                       between, next_start - last_out));
+      note($sformatf("%0d STATUS reads, %0d in the %0d cycles from the last pixel out to the next frame start",
+                     status_cycles.size(), between, next_start - last_out));
+    end
+    wait_drained(40000);
+    expect_frame_end(1, 40, frames + 2, 32'h1 << FRAME_TAKEN);
+
+    // the next start with no commit waiting
+    expect_reg(ADDR_STATUS, 32'h1 << FRAME_ACTIVE, 32'hF,
+               "STATUS once the pixels of a frame that is still open have left");
+    stream(0, 0, 30);
+    expect_held(200);
+    expect_reg(ADDR_STATUS, 32'h1 << FRAME_ACTIVE, 32'hF,
+               "STATUS while a frame start that cut the frame short waits for its commit");
+    program_case(0);
+    commit();
+    wait_drained(40000);
+    expect_frame_end(0, 30, frames + 3, 32'h1 << FRAME_TAKEN);
+
+    // rst_n ends the frame, and a start waiting after it cuts no frame short
+    pulse_core_reset(16, 0);
+    prob_flush();
+    feat_abort(0);
+    wait_drained(10000);
+    stream(1, 0, 20);
+    expect_held(200);
+    expect_reg(ADDR_STATUS, 32'h0, 32'hF, "STATUS while the first frame start after rst_n waits for its commit");
+    program_case(1);
+    commit();
+    wait_drained(40000);
+    expect_frame_end(1, 20, 1, 32'h1 << FRAME_TAKEN);
+  endtask
+
+  task automatic test_frame_active();
+    cycle_limit = 80000;
+    load_case(0, "still");
+    load_case(1, "turn");
+    power_on(1'b0);
+    check_frame_active(0);
   endtask
 
   // tlast errors, tuser on later beats, NoC error responses
