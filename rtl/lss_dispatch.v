@@ -52,7 +52,7 @@ module lss_dispatch (
 
   // stream position
   reg        frame_open;
-  reg        aligned;
+  reg        cut_short;
   reg [2:0]  beat;
   reg [8:0]  x;
   reg [7:0]  y;
@@ -83,7 +83,7 @@ module lss_dispatch (
   reg [`LSS_PARTS-1:0] free_q;
 
   wire       accept = feat_tvalid && feat_tready;
-  wire       first_position = !aligned || (beat == 3'd0);
+  wire       first_position = !frame_open || (beat == 3'd0);
   wire       last_beat = (beat == BEAT_LAST);
   wire       frame_end = last_beat && (x == COL_LAST) && (y == ROW_LAST);
   wire [1:0] part = x[1:0];
@@ -100,7 +100,7 @@ module lss_dispatch (
       feat_tready <= 1'b0;
       state <= TAKE;
       frame_open <= 1'b0;
-      aligned <= 1'b0;
+      cut_short <= 1'b0;
       beat <= 3'd0;
       commit_ack <= 1'b0;
       frame_start <= 1'b0;
@@ -116,15 +116,16 @@ module lss_dispatch (
             if (peek_valid && peek_user) begin
               state <= DRAIN;
               frame_open <= 1'b0;
+              cut_short <= frame_open;
             end else if (peek_valid && (room || !frame_open)) begin
               feat_tready <= 1'b1;
             end
           end else if (room || !frame_open) begin
             feat_tready <= 1'b1;
           end
-          if (accept && aligned) begin
+          if (accept && frame_open) begin
             beat <= last_beat ? 3'd0 : beat + 3'd1;
-            if (frame_open && frame_end)
+            if (frame_end)
               frame_open <= 1'b0;
           end
         end
@@ -143,7 +144,7 @@ module lss_dispatch (
             commit_ack <= 1'b0;
             frame_start <= 1'b1;
             frame_open <= 1'b1;
-            aligned <= 1'b1;
+            cut_short <= 1'b0;
             beat <= 3'd0;
             feat_tready <= 1'b1;
           end
@@ -268,7 +269,7 @@ module lss_dispatch (
     if (!rst_n)
       frame_active <= 1'b0;
     else
-      frame_active <= frame_open || (in_flight != 8'd0);
+      frame_active <= frame_open || cut_short || (in_flight != 8'd0);
   end
 
   always @(posedge clk) begin
