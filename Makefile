@@ -267,6 +267,11 @@ bus-latency:
 bus-latency-selftest:
 	scripts/test_check_bus_latency.sh
 
+# testbench runs that stream whole frames, too long for the sign-off bench list
+LONG_TESTS := frame_restart
+long-bench:
+	$(PYTHON) scripts/run_bench.py $(LONG_TESTS)
+
 # flat timing of the routed levels, one session a corner: setup and hold at
 # SS, hold at FF, with the partition's parasitics under each instance
 FLAT_STAGE ?= 8_final
@@ -406,7 +411,7 @@ port-tables: $(ROUTED)/cody_lss/8_final.odb
 
 # every check of the project's own with its self-test; any failure fails the run
 OWN_CHECKS := scan-shift scan-shift-selftest reset-check reset-check-selftest bank-latency bank-latency-selftest \
-    bus-latency bus-latency-selftest rules rules-selftest flat-timing flat-timing-selftest
+    bus-latency bus-latency-selftest rules rules-selftest flat-timing flat-timing-selftest long-bench
 checks:
 	$(MAKE) -k $(OWN_CHECKS)
 
@@ -419,7 +424,7 @@ signoff-%: build/%/8_final.gds
 # CI runs each own check through own_check.sh, which counts a failure as open
 # only while signoff/pending lists the check with its figure
 OWN_CHECK_KEYS := scan-shift:scan_shift_simulation reset-check:four_state_reset_check \
-    bank-latency:bank_latency bus-latency:through_bus_latency flat-timing:flat_timing
+    bank-latency:bank_latency bus-latency:through_bus_latency flat-timing:flat_timing long-bench:long_bench
 checks-ci: $(foreach pair,$(OWN_CHECK_KEYS),ci-own-$(firstword $(subst :, ,$(pair))))
 define own_check_rule
 ci-own-$(1):
@@ -456,7 +461,7 @@ signoff: build/lss_part/8_final.gds build/cody_lss/8_final.gds
 
 .PHONY: all part top synth floorplan pdn place route gds abstract signoff clean verify early rules rules-selftest \
     equiv ci ci-all ci-partition ci-top FORCE scan-shift scan-shift-lss_part scan-shift-cody_lss scan-shift-selftest reset-check \
-    reset-check-selftest bank-latency bank-latency-selftest bus-latency bus-latency-selftest checks \
+    reset-check-selftest bank-latency bank-latency-selftest bus-latency bus-latency-selftest long-bench checks \
     flat-timing flat-timing-slow flat-timing-fast flat-timing-selftest power-sources layout checks-ci checks-selftest \
     handoff handoff-check handoff-selftest port-tables \
     $(foreach pair,$(OWN_CHECK_KEYS),ci-own-$(firstword $(subst :, ,$(pair)))) ci-own-flat-timing-selftest
