@@ -714,4 +714,7 @@ review or a failing test, and names it. Held taps (``lss_held`` and its
 lines in ``lss_lane`` and ``lss_blend``) were added after the freeze for the
 rate over 66 in the cycle model (cycle model run record, M2). The top's
 runs then cover 99.585% of lines and 99.145% of branches, and still all of
-both at the partition.
+both at the partition. The dispatcher's intake was changed later for two
+failing testbench runs, ``frame_restart`` (a frame start after a whole frame
+and discarded beats was lost) and ``frame_active`` (FRAME_ACTIVE fell while
+a frame cut short waited for the next start).
