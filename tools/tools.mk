@@ -4,6 +4,7 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
 export ECO_HOOKS = tools/eco_hooks.tcl
+export EDIT_HOOKS = tools/edit_hooks.tcl
 SIMULATE = poppy
 
 # one bench of the project's own checks: TOP FILE... [+PLUSARG...]
