@@ -82,9 +82,14 @@ cody_lss_ROUTE := CLOCK_WIRE_LAYER=M5 CLOCK_SLEW=50 CLOCK_SKEW=25 MEMORY_MASTERS
 # margin is for the feature inputs, which sign-off read at -0.1 ps in T12
 # where this extraction had every path at +1.2 ps or more.
 cody_lss_ECO := ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=10
+# Hold buffers of the global route's repair that lie on paths under 10 ps
+# of setup slack are taken out after the repair where hold does not need
+# them, and the repair then runs again (flow/trim.tcl).
+cody_lss_TRIM := TRIM_SETUP_SLACK=10
 
-# the layout that the final stage starts from: the route, or its repair
-routed_db = $(patsubst ROUTED_DB=%,%,$(filter ROUTED_DB=%,$($(1)_ROUTE)))
+# the layout that the final stage starts from: the route, its repair, or
+# the repair after the trim of hold buffers
+routed_db = $(if $($(1)_TRIM),7_trim.odb,$(patsubst ROUTED_DB=%,%,$(filter ROUTED_DB=%,$($(1)_ROUTE))))
 
 level_env = LEVEL=$(1) LEVEL_DIR=build/$(1) DESIGN_TOP=$(1) FLOW_SDC=constraints/$(1).flow.sdc \
     MACRO_LIBS="$($(1)_MACRO_LIBS)" MACRO_LEFS="$($(1)_MACRO_LEFS)"
@@ -148,12 +153,19 @@ build/$(1)/7_eco.odb: build/$(1)/7_eco.inputs
 	$$(call level_env,$(1)) $$(call corner_env,$(1)) $$($(1)_PLACE) $$($(1)_ROUTE) $$($(1)_ECO) DONT_USE="$$(LAYOUT_DONT_USE)" \
 	    $$(LAYOUT) flow/eco.tcl > build/$(1)/7_eco.log 2>&1
 
+build/$(1)/7_trim.inputs: build/$(1)/7_eco.odb flow/corners.tcl $$(LAYOUT_HOOKS) $$(ECO_HOOKS) $$(EDIT_HOOKS) flow/trim.tcl flow/report.tcl \
+        constraints/$(1).sdc FORCE
+	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE) $$($(1)_ROUTE) $$($(1)_ECO) $$($(1)_TRIM))
+build/$(1)/7_trim.odb: build/$(1)/7_trim.inputs
+	$$(call level_env,$(1)) $$(call corner_env,$(1)) $$($(1)_PLACE) $$($(1)_ROUTE) $$($(1)_ECO) $$($(1)_TRIM) \
+	    DONT_USE="$$(LAYOUT_DONT_USE)" $$(LAYOUT) flow/trim.tcl > build/$(1)/7_trim.log 2>&1
+
 build/$(1)/8_final.inputs: build/$(1)/$$(call routed_db,$(1)) flow/corners.tcl $$(LAYOUT_HOOKS) flow/final.tcl flow/report.tcl \
         constraints/$(1).sdc FORCE
 	@$$(call track,"$$(LAYOUT_DONT_USE)" $$($(1)_PLACE) $$($(1)_ROUTE) "$$(FILL_CELLS)")
 build/$(1)/8_final.odb: build/$(1)/8_final.inputs
-	$$(call level_env,$(1)) $$(call corner_env,$(1)) $$($(1)_PLACE) $$($(1)_ROUTE) DONT_USE="$$(LAYOUT_DONT_USE)" \
-	    $$(LAYOUT) flow/final.tcl > build/$(1)/8_final.log 2>&1
+	$$(call level_env,$(1)) $$(call corner_env,$(1)) $$($(1)_PLACE) $$($(1)_ROUTE) ROUTED_DB=$$(call routed_db,$(1)) \
+	    DONT_USE="$$(LAYOUT_DONT_USE)" $$(LAYOUT) flow/final.tcl > build/$(1)/8_final.log 2>&1
 
 # The memories without a layout stay empty cells in the GDS.
 build/$(1)/8_final.gds: build/$(1)/8_final.odb scripts/merge_gds.py $$($(1)_MACRO_GDS)
