@@ -1,8 +1,8 @@
 include tools/tools.mk
 
 # the layout tool repeats its result exactly only at a fixed thread count:
-# the run records use eight; sign-off runs take SIGNOFF_JOBS
-THREADS ?= 8
+# the run records from R10 and T14 on use seven; sign-off runs take SIGNOFF_JOBS
+THREADS ?= 7
 SIGNOFF_JOBS ?= 4
 PYTHON ?= python3
 export THREADS
