@@ -148,7 +148,7 @@ load.
 The pins of the north and south edges lie on M7 within 100 um (north) and
 120 um (south) of the middle of the edge. The through-bus pins lie on M4
 and M6 within 40 um of the middle of the gap row that the bus crosses
-(151.4 to 183.1 um from the south edge in run T13). The table below gives
+(151.3 to 183.2 um from the south edge in run T14). The table below gives
 every port's edge, layers and span.
 
 .. include:: integration_ports.rst
@@ -320,44 +320,46 @@ pins                        north and south on M7, west and east on M4 and M6
 Timing figures
 ==============
 
-The figures below are those of run H5 (hand-off run record), which read
-back the hand-off views of T13, the final top on the signed-off partition
-R9. They show where the macro stands and are not limits for the chip. All
+The figures below are those of run H6 (hand-off run record), which read
+back the hand-off views of T14, the final top on the signed-off partition
+R10. They show where the macro stands and are not limits for the chip. All
 are read from the hand-off files. The top's slacks are the timer's, with
 the partitions by their timing views, and the flat slacks the layout
 tool's, with the partition's netlist and parasitics under each instance.
 The arrivals are the timer's, from the session that wrote each corner's
-constraints.
+constraints. The setup slack at SS and the hold slacks rest on the line
+cache macros' and the register files' typical views, whose setup and hold
+checks are derated by 10%, and are estimates.
 
 ======================================  ==========  ==========  ==========
 Figure (functional mode)                SS          TT          FF
 ======================================  ==========  ==========  ==========
-mean arrival of ``clk`` at registers    496.8 ps    382.7 ps    317.6 ps
-mean arrival of ``ctrl_clk``            521.5 ps    382.2 ps    300.1 ps
-setup slack, top                        4.8 ps      116.0 ps    176.2 ps
-hold slack, top                         20.5 ps     11.6 ps     4.6 ps
-setup slack, flat                       4.6 ps      115.8 ps    176.0 ps
-hold slack, flat                        12.9 ps     7.6 ps      4.5 ps
-``clk`` to ``ctrl_clk``, setup slack    299.9 ps    396.8 ps    445.6 ps
-``clk`` to ``ctrl_clk``, hold slack     25.3 ps     31.0 ps     34.0 ps
-``ctrl_clk`` to ``clk``, setup slack    17.5 ps     227.3 ps    331.3 ps
-``ctrl_clk`` to ``clk``, hold slack     125.1 ps    65.8 ps     29.2 ps
+mean arrival of ``clk`` at registers    501.6 ps    379.4 ps    310.1 ps
+mean arrival of ``ctrl_clk``            538.5 ps    397.2 ps    313.2 ps
+setup slack, top                        5.0 ps      124.3 ps    179.5 ps
+hold slack, top                         10.6 ps     13.3 ps     9.0 ps
+setup slack, flat                       5.1 ps      124.3 ps    179.4 ps
+hold slack, flat                        10.7 ps     11.3 ps     6.2 ps
+``clk`` to ``ctrl_clk``, setup slack    304.8 ps    404.0 ps    451.2 ps
+``clk`` to ``ctrl_clk``, hold slack     31.2 ps     17.8 ps     16.0 ps
+``ctrl_clk`` to ``clk``, setup slack    93.8 ps     260.9 ps    352.4 ps
+``ctrl_clk`` to ``clk``, hold slack     90.1 ps     54.8 ps     29.2 ps
 ======================================  ==========  ==========  ==========
 
-The worst setup path at SS runs from the feature stream's ``feat_tvalid``
-into the dispatcher's buffer (``u_dispatch.buffer_data[174]``). The flat
-hold slack at SS and TT is lower than the top's because it includes the
-partition's own paths. The arrivals are those at which the port budgets of
-each corner's constraints count, so a chip register that talks to a
-``clk`` port should see its clock edge 496.8 ps after the edge at the
-``clk`` port at SS. An earlier or a later edge there moves time between the
-chip's budget and the macro's.
+The worst setup path at SS runs from a bank arbiter's order register
+(``u_xbar.g_bank[5].u_arbiter.order[62]``) into a line cache macro's
+address. The flat hold slack at TT and FF is lower than the top's because
+it includes the partition's own paths. The arrivals are those at which the
+port budgets of each corner's constraints count, so a chip register that
+talks to a ``clk`` port should see its clock edge 501.6 ps after the edge
+at the ``clk`` port at SS. An earlier or a later edge there moves time
+between the chip's budget and the macro's.
 
 No port's arc in the timing views passes a line cache macro, because every
-port is registered ahead of and behind the macros. In H5 the minimum period
-of each view is set by a path into a line cache macro: at SS from a
-crossbar queue register into a bank's address (5.3 ps of slack in the
-view's session), at TT and FF from a refill register into the write data
-(176.1 and 232.8 ps). The macros' only timing view is typical, so these
-views mark the ``clk`` pin's arcs as estimates in a comment, and their
+port is registered ahead of and behind the macros. In H6 the minimum period
+of each view is set by a path into a line cache macro: at SS from that
+arbiter register into a bank's address (5.1 ps of slack in the view's
+session), at TT and FF from a refill register into the write data (147.3
+and 224.7 ps). The macros' only timing view is typical, so these views
+mark the ``clk`` pin's arcs as estimates in a comment, and their
 libraries' comments say so.

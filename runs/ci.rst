@@ -103,3 +103,9 @@ Since those audits were the last step of CI's longest chain, commit
 ``3792b62`` leaves the routed top's constraint checks to the whole
 sign-off run; CI keeps them on the top's placement (early run, 11 minutes
 in C2) and on the partition's routed layout.
+
+CI on the landing of d0b87cf
+============================
+
+The CI run that the landing of commit ``d0b87cf`` started passed in 3,806
+seconds (63 minutes). Only its verdict and time are on record, not its log.

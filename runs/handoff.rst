@@ -284,6 +284,29 @@ The sign-off command's slack check on T13 read setup +7.5 ps and hold
 +4.3 ps, the hand-off read-back +4.8 ps and +4.6 ps. The integration
 notes' timing table takes H5's figures.
 
+H6, the hand-off of T14
+=======================
+
+H6 ran ``make handoff`` at three threads on the build of T14 and R10 (top
+DEF sha256 ``5a3bc4938f97``), with the scripts of commit ``21df5ad``, in
+about an hour beside the whole sign-off run of T14. Every view was
+written and read back, and every comparison passed (48 PASS lines, no
+FAIL). The functional mode's lines:
+
+.. code-block:: text
+
+   PASS  handoff/top/func/slow/writer/setup: 5.0 ps against 5.0 ps, 0.0 ps apart (at most 5)
+   PASS  handoff/top/func/slow/flow/setup: 5.0 ps against 5.1 ps, 0.1 ps apart (at most 5)
+   PASS  handoff/top/func/slow/flow/hold: 10.6 ps against 10.7 ps, 0.1 ps apart (at most 5)
+   PASS  handoff/top/func/typical/writer/setup: 124.3 ps against 124.3 ps, 0.0 ps apart (at most 5)
+   PASS  handoff/top/func/fast/writer/hold: 9.0 ps against 9.0 ps, 0.0 ps apart (at most 5)
+   PASS  handoff/top/func/fast/flow/hold: 9.0 ps against 10.1 ps, 1.1 ps apart (at most 5)
+
+The slow view's minimum period is set by the path from a bank arbiter's
+order register into a line cache macro's address (5.1 ps), whose check
+rests on the macro's typical view. The integration notes' timing table
+takes H6's figures and marks them as estimates.
+
 Not checked
 ===========
 

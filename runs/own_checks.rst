@@ -190,3 +190,18 @@ since hold repair puts buffers into the routed chains. The flat timing
 self-test sees its check fail on a missing partition SPEF; its case of a
 200 ps clock cannot run without the top's SPEF and counts as open with the
 check.
+
+Whole-frame testbench runs
+==========================
+
+``make long-bench`` runs the top's testbench with ``+test=frame_restart``
+in the four-state simulator, with the clock period that the sign-off bench
+check gives, and passes when the run's last line is BENCH PASS with no
+BENCH FAIL. It has no self-test of its own. On commit ``43f5e3f`` it
+passed on the RTL in about two minutes at two threads and failed on a copy
+of the RTL with the intake of ``d0b87cf``:
+
+.. code-block:: text
+
+   PASS  bench/frame_restart: BENCH PASS
+   FAIL  bench/frame_restart: BENCH FAIL: 2 errors
