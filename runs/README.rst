@@ -73,11 +73,15 @@ R9     lss_part  M5 at 2.7 um, whole run     +16.5     0         +4.6       26  
 T11    cody_lss  top on R9, slack check      -0.38     -0.001    +7.6       44        0       n/a        top route
 T12    cody_lss  no port hold at GR, slack   -0.097    -0.000    +5.7       39        0       108,615    top route
 T13    cody_lss  ECO setup margin 3 ps       +7.5      0         +4.3       39        0       108,616    top route
+R10    lss_part  check derates, whole run    +17.9     0         +6.1       28        0       67,788     check derates
+B3     cody_lss  testbench, frame starts     n/a       n/a       n/a        n/a       n/a     n/a        check derates
+T14    cody_lss  check derates, trim stage   +9.8      0         +8.4       39        0       114,094    check derates
 H1     cody_lss  hand-off views read back    -88.6     n/a       +10.1      n/a       n/a     n/a        hand-off
 H2     cody_lss  hand-off views read back    -11.4     n/a       +10.1      n/a       n/a     n/a        hand-off
 H3     cody_lss  hand-off of T10             n/a       n/a       n/a        n/a       n/a     n/a        hand-off
 H4     cody_lss  hand-off of T11             -8.5      n/a       +8.3       n/a       n/a     n/a        hand-off
 H5     cody_lss  hand-off of T13             +4.8      n/a       +4.6       n/a       n/a     n/a        hand-off
+H6     cody_lss  hand-off of T14             +5.0      n/a       +9.0       n/a       n/a     n/a        hand-off
 C1     both      CI, one make run, stopped   n/a       n/a       n/a        n/a       n/a     n/a        CI runs
 C2     both      CI after three fixes        +7.5      0         +4.3       n/a       0       n/a        CI runs
 =====  ========  ==========================  ========  ========  =========  ========  ======  =========  ========================
