@@ -234,11 +234,12 @@ equiv-%: build/%/$(EQUIV_STAGE).odb
 lss_part_LAYOUT_CHECKS := sdc,constrained,exceptions,placement,macros,grid,routing,slack,clocks
 # The top's routing check works through its tiles one at a time for about
 # half an hour, so it runs on its own beside the other layout checks, which
-# come last in CI with the machine to themselves. The top's constraint
-# checks run on its placement (early run) and in the whole sign-off run: on
-# the routed top their audits took over 40 minutes in CI run C2, the last
-# step of its longest chain.
-cody_lss_LAYOUT_CHECKS := placement,macros,grid,slack,clocks
+# come last in CI with the machine to themselves. The top's constraint and
+# clock checks run in the whole sign-off run only. Both wait for the
+# constraint audit at SS, which times each of the top's 2,000 ports on its
+# own and takes well over an hour there, so with the flow and the six timing
+# sessions ahead of it CI passed its 180-minute limit (CI run record).
+cody_lss_LAYOUT_CHECKS := placement,macros,grid,slack
 cody_lss_LAYOUT_JOBS := 8
 layout: $(addprefix layout-,$(LEVELS))
 # the top's sign-off runs time the partition at all three corners
