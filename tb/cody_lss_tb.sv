@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifdef LSS_UNIT_RULES
+`include "lss_tb_rules.svh"
+`endif
+
 module cody_lss_tb;
 
   localparam int WIDTH = 360;
@@ -118,6 +122,16 @@ module cody_lss_tb;
   wire [39:0] scan_out;
 
   cody_lss dut (.*);
+
+  // unit rules in every instance of the RTL, compiled only with LSS_UNIT_RULES
+  // the sign-off bench must not look inside the design, and its gate and mutant simulations lack these modules
+  // the line cache is left out of the read rule, since its refused grants read by design
+`ifdef LSS_UNIT_RULES
+  bind lss_bank_arbiter lss_arbiter_rules #(.LANES(LANES), .BIDS(BIDS)) arbiter_rules (.*);
+  bind lss_held lss_held_rules #(.ENTRIES(ENTRIES)) held_rules (.*);
+  bind lss_part lss_score_read_rules score_read_rules (
+    .clk(clk), .rst_n(rst_q), .read(u_score_buf.u_macro.ren_in), .taken(u_softmax.i_valid));
+`endif
 
   `include "lss_tb_base.svh"
   `include "lss_tb_cases.svh"

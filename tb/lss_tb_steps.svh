@@ -8,6 +8,11 @@
     $display("  %0d NoC beats (%0d with an error response, %0d rows read again, %0d row requests checked in order),",
              noc_beats_served, noc_errors_sent, noc_rereads, noc_rows_checked);
     $display("  %0d through-bus beats, %0d register reads", npu_beats_checked, csr_reads_checked);
+`ifdef LSS_UNIT_RULES
+    $display("  %0d bank grants, %0d tap lookups (%0d held) and %0d score buffer reads against the unit rules",
+             lss_rules::grants, lss_rules::lookups, lss_rules::held, lss_rules::reads);
+    errors += lss_rules::broken;
+`endif
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
