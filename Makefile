@@ -285,6 +285,15 @@ LONG_TESTS := frame_restart
 long-bench:
 	$(PYTHON) scripts/run_bench.py $(LONG_TESTS)
 
+# bench runs with the unit rules bound into the arbiters, held-tap lookups
+# and score buffers, which the sign-off bench may not reach
+UNIT_RULE_TESTS := outside reset_npu_prob
+unit-rules:
+	$(PYTHON) scripts/run_bench.py $(UNIT_RULE_TESTS) --define LSS_UNIT_RULES --check unit_rules \
+	    --work build/checks/unit_rules
+unit-rules-selftest:
+	scripts/test_unit_rules.sh
+
 # flat timing of the routed levels, one session a corner: setup and hold at
 # SS, hold at FF, with the partition's parasitics under each instance
 FLAT_STAGE ?= 8_final
@@ -424,7 +433,8 @@ port-tables: $(ROUTED)/cody_lss/8_final.odb
 
 # every check of the project's own with its self-test; any failure fails the run
 OWN_CHECKS := scan-shift scan-shift-selftest reset-check reset-check-selftest bank-latency bank-latency-selftest \
-    bus-latency bus-latency-selftest rules rules-selftest flat-timing flat-timing-selftest long-bench
+    bus-latency bus-latency-selftest rules rules-selftest flat-timing flat-timing-selftest long-bench \
+    unit-rules unit-rules-selftest
 checks:
 	$(MAKE) -k $(OWN_CHECKS)
 
@@ -437,7 +447,8 @@ signoff-%: build/%/8_final.gds
 # CI runs each own check through own_check.sh, which counts a failure as open
 # only while signoff/pending lists the check with its figure
 OWN_CHECK_KEYS := scan-shift:scan_shift_simulation reset-check:four_state_reset_check \
-    bank-latency:bank_latency bus-latency:through_bus_latency flat-timing:flat_timing long-bench:long_bench
+    bank-latency:bank_latency bus-latency:through_bus_latency flat-timing:flat_timing long-bench:long_bench \
+    unit-rules:unit_rules
 checks-ci: $(foreach pair,$(OWN_CHECK_KEYS),ci-own-$(firstword $(subst :, ,$(pair))))
 define own_check_rule
 ci-own-$(1):
@@ -447,7 +458,7 @@ $(foreach pair,$(OWN_CHECK_KEYS),$(eval $(call own_check_rule,$(firstword $(subs
 # the checks of routed netlists wait for both levels' layouts
 ci-own-scan-shift ci-own-flat-timing: build/lss_part/8_final.odb build/cody_lss/8_final.odb
 checks-selftest: scan-shift-selftest reset-check-selftest bank-latency-selftest bus-latency-selftest rules-selftest \
-        ci-own-flat-timing-selftest
+        unit-rules-selftest ci-own-flat-timing-selftest
 	scripts/test_own_check.sh
 ci-own-flat-timing-selftest: build/lss_part/8_final.odb build/cody_lss/8_final.odb
 	scripts/own_check.sh flat_timing $(MAKE) flat-timing-selftest
@@ -474,7 +485,7 @@ signoff: build/lss_part/8_final.gds build/cody_lss/8_final.gds
 
 .PHONY: all part top synth floorplan pdn place route gds abstract signoff clean verify early rules rules-selftest \
     equiv ci ci-all ci-partition ci-top FORCE scan-shift scan-shift-lss_part scan-shift-cody_lss scan-shift-selftest reset-check \
-    reset-check-selftest bank-latency bank-latency-selftest bus-latency bus-latency-selftest long-bench checks \
+    reset-check-selftest bank-latency bank-latency-selftest bus-latency bus-latency-selftest long-bench unit-rules unit-rules-selftest checks \
     flat-timing flat-timing-slow flat-timing-fast flat-timing-selftest power-sources layout checks-ci checks-selftest \
     handoff handoff-check handoff-selftest port-tables \
     $(foreach pair,$(OWN_CHECK_KEYS),ci-own-$(firstword $(subst :, ,$(pair)))) ci-own-flat-timing-selftest

@@ -205,3 +205,71 @@ of the RTL with the intake of ``d0b87cf``:
 
    PASS  bench/frame_restart: BENCH PASS
    FAIL  bench/frame_restart: BENCH FAIL: 2 errors
+
+Unit rules
+==========
+
+The top's testbench holds three rule checkers for units inside the
+design, compiled only with ``LSS_UNIT_RULES``, since the sign-off bench
+check fails a bench that reaches inside the design (``bench/inside``).
+They are bound into every instance of their unit:
+
+========================  ===================================================
+Checker                   Rule
+========================  ===================================================
+``lss_arbiter_rules``     each of the eight bank arbiters grants at most one
+                          lane, only a lane that bids at the oldest position,
+                          and exactly one when that position has a bidder and
+                          no refill write takes the bank
+``lss_held_rules``        at each lookup of the eight lanes, a tap is held
+                          exactly when it is inside and a valid entry has its
+                          pixel slot, bank and word, and names such an entry
+``lss_score_read_rules``  each partition's score buffer is read exactly in
+                          the cycles whose word the softmax takes at the next
+                          edge
+========================  ===================================================
+
+``make unit-rules`` runs ``+test=outside`` and ``+test=reset_npu_prob``
+with the rules in the four-state simulator and passes when both end with
+BENCH PASS (own check ``unit_rules``, in CI and ``make checks``). Its
+self-test ``make unit-rules-selftest`` ties the register files' read
+enable high in a copy of the RTL and sees the check fail. On commit
+UNIT_COMMIT both took 14 seconds together at two threads:
+
+.. code-block:: text
+
+   PASS  unit_rules/outside: BENCH PASS
+   PASS  unit_rules/reset_npu_prob: BENCH PASS
+     FAIL  unit_rules/reset_npu_prob: BENCH FAIL: 63124 errors
+   PASS  the unit rules fail on a score buffer that reads in every cycle
+
+Each checker was also run on a copy of the RTL with one of the top's three
+surviving mutants of the sign-off mutant check put in by hand, in the
+instance that the check drew. The whole bench list ran on each copy in the
+two-state simulator that the sign-off bench uses, and the own check's runs
+in the four-state one, where each mutant failed as well:
+
+=========================================  ==============  ======================================
+Mutant                                     Two-state runs  First line
+                                           that fail
+=========================================  ==============  ======================================
+bank 0 arbiter, ``winner[30]`` stuck at 1  all 12          lanes 01000000 granted without a bid
+                                                           at the oldest position
+partition 2 lane 0 held lookup,            ``outside``     tap 2 held 1, inside 0, matched by a
+``alloc_inside[t] && valid[n]`` stuck 1                    valid entry 0
+partition 0 score buffer, ``ren`` stuck 1  all 12          score buffer read, and the word is not
+                                                           taken
+=========================================  ==============  ======================================
+
+The sign-off mutant check still counts all three as survivors, since it
+simulates its own netlist of the RTL, on which the rules are not bound.
+No check at the top's ports catches them: the score buffer mutant changes
+only power, and the arbiter mutant only the order in which bank 0 serves
+lanes (61.67 against 62.07 cycles a pixel on the forward pose set). The
+held mutant breaks the whole match of entry 1 for tap 2, not only the
+entry number as the held taps run record supposed, but the catch rests on
+one lookup in ``outside`` where entry 1's fields are still at their
+reset-free start (zero in the two-state simulator, unknown in the
+four-state one). A case in which an entry keeps an earlier pixel's place
+while a later inside tap meets it would catch it at the ports and is not
+written.

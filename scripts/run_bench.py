@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
-"""Runs tests of the top's testbench that stream whole frames, which are too
-long for the sign-off command's bench list, in the four-state simulator.
+"""Runs tests of the top's testbench in the four-state simulator: those that
+stream whole frames, which are too long for the sign-off command's bench
+list, and bench runs with the unit rules compiled in, which that list may
+not hold since they reach inside the design.
 
 Usage: run_bench.py TEST... [--rtl DIR] [--work DIR] [--seconds N]
+                    [--define NAME]... [--check NAME]
 """
 import argparse
 import json
@@ -18,6 +21,8 @@ def main(arguments):
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--work", default="build/checks/bench")
     parser.add_argument("--seconds", type=int, default=1200)
+    parser.add_argument("--define", action="append", default=[])
+    parser.add_argument("--check", default="bench")
     options = parser.parse_args(arguments)
     report = Report()
 
@@ -28,16 +33,17 @@ def main(arguments):
         files, includes = rtl_files(options.rtl)
         bench = design["bench"]
     except (OSError, KeyError, IndexError, ValueError) as error:
-        report.rule("bench", False, f"the design file could not be read: {error}")
+        report.rule(options.check, False, f"the design file could not be read: {error}")
         return 1
 
     for test in options.tests:
         log = Path(options.work) / f"{test}.log"
         try:
             output = run(bench["top"], files + MODELS + bench["files"], includes=includes + bench["inc"],
-                         plusargs=[f"+test={test}", f"+period_ns={period}"], seconds=options.seconds, log=log)
+                         plusargs=[f"+test={test}", f"+period_ns={period}"], defines=options.define,
+                         seconds=options.seconds, log=log)
         except (OSError, SimulationError) as error:
-            report.rule(f"bench/{test}", False, f"the run could not finish: {error}")
+            report.rule(f"{options.check}/{test}", False, f"the run could not finish: {error}")
             continue
 
         # the verdict is the run's last line
@@ -45,7 +51,7 @@ def main(arguments):
         last = lines[-1] if lines else ""
         failures = [line for line in lines if line.startswith("BENCH FAIL")]
         passed = last == "BENCH PASS" and not failures
-        report.rule(f"bench/{test}", passed, last if passed else (failures[0] if failures else f"last line {last!r}"))
+        report.rule(f"{options.check}/{test}", passed, last if passed else (failures[0] if failures else f"last line {last!r}"))
     return 1 if report.failed else 0
 
 
