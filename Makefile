@@ -312,6 +312,26 @@ flat-timing-fast:
 flat-timing-selftest:
 	scripts/test_flat_timing.sh "$(LAYOUT)" "$(call corner_libs,SS)"
 
+# the top's routed clock tree at each corner, one session a corner, which
+# stands in for the sign-off clock check (pending list): the built tree,
+# clock-pin slew at TT and the registers on port paths near the mean arrival
+CLOCK_TREE_CORNERS := SS TT FF
+CLOCK_VIEW_SS := slow
+CLOCK_VIEW_TT := typical
+CLOCK_VIEW_FF := fast
+CLOCK_TREE_LOG ?= build/clock_tree_$*.log
+CLOCK_TREE_NETLIST ?= build/cody_lss/$(FLAT_STAGE).v
+clock_tree_env = TOP=cody_lss NETLIST=$(CLOCK_TREE_NETLIST) SPEF=build/cody_lss/$(FLAT_STAGE).spef \
+    SDC=constraints/cody_lss.func.sdc MACRO_CELLS="fakeram7_256x256 lss_part" PORT_SPREAD=30
+clock-tree: $(CLOCK_TREE_CORNERS:%=clock-tree-%)
+clock-tree-%:
+	$(clock_tree_env) CLOCK_CORNER=$* CELL_LIBS="$(call corner_libs,$*)" $(if $(filter TT,$*),MAX_SLEW=60) \
+	    MACRO_LIBS="$(LIB_DIR)/fakeram7_256x256.lib build/lss_part/lss_part_$(CLOCK_VIEW_$*).lib" \
+	    $(STA) scripts/check_clock_tree.tcl > $(CLOCK_TREE_LOG) 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)  clock_tree' $(CLOCK_TREE_LOG); exit $$status
+clock-tree-selftest:
+	scripts/test_check_clock_tree.sh
+
 # the top's supply feed points for sign-off, from the bump grid over its straps
 power-sources: build/cody_lss/$(FLAT_STAGE).odb
 	$(PYTHON) scripts/bump_sources.py build/cody_lss/$(FLAT_STAGE).def signoff/cody_lss.power.toml
@@ -434,7 +454,7 @@ port-tables: $(ROUTED)/cody_lss/8_final.odb
 # every check of the project's own with its self-test; any failure fails the run
 OWN_CHECKS := scan-shift scan-shift-selftest reset-check reset-check-selftest bank-latency bank-latency-selftest \
     bus-latency bus-latency-selftest rules rules-selftest flat-timing flat-timing-selftest long-bench \
-    unit-rules unit-rules-selftest
+    unit-rules unit-rules-selftest clock-tree clock-tree-selftest
 checks:
 	$(MAKE) -k $(OWN_CHECKS)
 
@@ -448,7 +468,7 @@ signoff-%: build/%/8_final.gds
 # only while signoff/pending lists the check with its figure
 OWN_CHECK_KEYS := scan-shift:scan_shift_simulation reset-check:four_state_reset_check \
     bank-latency:bank_latency bus-latency:through_bus_latency flat-timing:flat_timing long-bench:long_bench \
-    unit-rules:unit_rules
+    unit-rules:unit_rules clock-tree:clock_tree
 checks-ci: $(foreach pair,$(OWN_CHECK_KEYS),ci-own-$(firstword $(subst :, ,$(pair))))
 define own_check_rule
 ci-own-$(1):
@@ -457,8 +477,9 @@ endef
 $(foreach pair,$(OWN_CHECK_KEYS),$(eval $(call own_check_rule,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
 # the checks of routed netlists wait for both levels' layouts
 ci-own-scan-shift ci-own-flat-timing: build/lss_part/8_final.odb build/cody_lss/8_final.odb
+ci-own-clock-tree clock-tree-selftest: build/cody_lss/8_final.odb $(PART_VIEWS)
 checks-selftest: scan-shift-selftest reset-check-selftest bank-latency-selftest bus-latency-selftest rules-selftest \
-        unit-rules-selftest ci-own-flat-timing-selftest
+        unit-rules-selftest clock-tree-selftest ci-own-flat-timing-selftest
 	scripts/test_own_check.sh
 ci-own-flat-timing-selftest: build/lss_part/8_final.odb build/cody_lss/8_final.odb
 	scripts/own_check.sh flat_timing $(MAKE) flat-timing-selftest
@@ -485,7 +506,7 @@ signoff: build/lss_part/8_final.gds build/cody_lss/8_final.gds
 
 .PHONY: all part top synth floorplan pdn place route gds abstract signoff clean verify early rules rules-selftest \
     equiv ci ci-all ci-partition ci-top FORCE scan-shift scan-shift-lss_part scan-shift-cody_lss scan-shift-selftest reset-check \
-    reset-check-selftest bank-latency bank-latency-selftest bus-latency bus-latency-selftest long-bench unit-rules unit-rules-selftest checks \
+    reset-check-selftest bank-latency bank-latency-selftest bus-latency bus-latency-selftest long-bench unit-rules unit-rules-selftest clock-tree clock-tree-selftest checks \
     flat-timing flat-timing-slow flat-timing-fast flat-timing-selftest power-sources layout checks-ci checks-selftest \
     handoff handoff-check handoff-selftest port-tables \
     $(foreach pair,$(OWN_CHECK_KEYS),ci-own-$(firstword $(subst :, ,$(pair)))) ci-own-flat-timing-selftest
