@@ -281,14 +281,15 @@ top's grid down to a partition's M6 straps and 1.0% inside a partition.
 ================  ===========  ====================  ====================
 Level             Limit        VDD, measured         VSS, measured
 ================  ===========  ====================  ====================
-top               2.0%         1.82% (T13)           1.58% (T13)
+top               2.0%         1.43% (T14)           1.17% (T14)
 partition         1.0%         0.48% (R10)           0.52% (R10)
 ================  ===========  ====================  ====================
 
 The partition's drop is that of its signed-off run R10, and the top's that
-of the whole sign-off run of T13, both static, from the bump feed points
-above. The drop of the delivered top, T14, has not been judged. T13's worst points lie at (354.7, 225.5) um for VDD and
-(354.6, 246.2) um for VSS, in the middle band east of the crossbar column. The analysis takes 4 mW for each line cache
+of the delivered top T14 in a run of the static drop check alone, both
+static, from the bump feed points above. T14's worst points lie at
+(354.6, 232.5) um for VDD and (318.2, 249.5) um for VSS, in the middle band
+east of the crossbar column. The analysis takes 4 mW for each line cache
 macro and 1.2 mW for each register file of a partition, which are
 estimates.
 

@@ -84,6 +84,7 @@ H5     cody_lss  hand-off of T13             +4.8      n/a       +4.6       n/a 
 H6     cody_lss  hand-off of T14             +5.0      n/a       +9.0       n/a       n/a     n/a        hand-off
 C1     both      CI, one make run, stopped   n/a       n/a       n/a        n/a       n/a     n/a        CI runs
 C2     both      CI after three fixes        +7.5      0         +4.3       n/a       0       n/a        CI runs
+CI3    both      CI of 47cc859, stopped      n/a       n/a       n/a        n/a       n/a     n/a        CI runs
 =====  ========  ==========================  ========  ========  =========  ========  ======  =========  ========================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.

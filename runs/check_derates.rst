@@ -146,6 +146,72 @@ record line. A run of the clock, levels and goals checks alone
 (``--only clocks,levels,goals -j 4``, ``build/signoff/cody_lss.clocks``),
 started beside it, had not finished when both were stopped.
 
+Second whole run of T14
+=======================
+
+``signoff run signoff/cody_lss.toml -j 8 --record`` on T14 with R10 again
+(commit ``47cc859``, ``build/signoff/cody_lss.full``, which it emptied
+first), started alone at 03:37. Its six timing sessions ran one after the other until 05:41. Then
+the constraint audit of functional mode at SS began, which traces each of
+the top's 2,016 ports on its own, once before the exceptions and once
+after. While it ran, no other check started: routing, static drop and
+macros stayed queued, and the audit of shift mode waits for it. The checks
+that had finished passed:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, coverage, rtl, placement,
+         gatesim, lvs, mutants, grid, crossings
+   PASS  power        4 of 4 items passed, 4800 s
+   PASS  drc          3 of 3 items passed, 5172 s
+   PASS  electrical   13 of 13 items passed, 7386 s
+   PASS  slack        36 of 36 items passed, 7398 s
+   PASS  corners      11 of 11 items passed, 7398 s
+
+The same three mutants survived. Since the whole run could not end
+within the working session, the remaining checks ran in runs of their
+own on the same layout, each beside the whole run:
+
+=================================  =========================  ===========================
+Run (``build/signoff/...``)        Checks                     Result
+=================================  =========================  ===========================
+``cody_lss.clk``, two jobs         clocks                     not ended (both audits)
+``cody_lss.lg``, two jobs          levels, goals, faults      levels PASS, faults N/A
+                                                              (no fault listed)
+``cody_lss.goals``, three jobs     bench, placement, goals    goals OPEN: die area only
+``cody_lss.irr``, four jobs        ir, routing, macros        all three PASS
+=================================  =========================  ===========================
+
+The goals check needs the bench and layout figures, so in the run of
+levels and goals alone it failed for want of them and ran again with the
+bench and placement checks. Its one open item is the die area, which the
+pending list holds. The clock check waits for the constraint audits of
+both modes at SS. In ``cody_lss.clk`` the audit of functional mode began
+at 04:50, had traced the 2,016 ports before the exceptions by 06:02 and
+after them by 07:19, and the audit of shift mode then began, at about
+six seconds a port beside the whole run's own audit. In the first whole
+run the audit of shift mode had run for over an hour and a half without
+ending. With the sessions ahead of them and no other check running beside
+them, a whole run of the top takes about seven hours on this machine. The
+constraint checks sdc, constrained and exceptions and the clock check were
+therefore not judged on the routed top. They stand in ``signoff/pending``
+as the command's limit. The early run of the same constraints on the
+top's placement, which traces the bits of each bus together and passes in
+CI, stands in for the first three, and the own check ``clock_tree`` (own
+checks run record) for the clock check:
+
+.. code-block:: text
+
+   PASS  clock_tree/SS/clk/port_registers: 15841 registers, at most 14.2 ps from the mean arrival of 535.1 ps (limit 30)
+   PASS  clock_tree/TT/clk/slew: 46.8 ps at most at register clock pins (limit 60)
+   PASS  clock_tree/FF/clk/port_registers: 15841 registers, at most 15.8 ps from the mean arrival of 330.3 ps (limit 30)
+
+The static drop of T14, from the same bump feed points as before, is
+1.43% on VDD (9.99 mV at (354.6, 232.5) um) and 1.17% on VSS (8.21 mV at
+(318.2, 249.5) um), against 1.82% and 1.58% on T13. The whole run was
+stopped before the landing, in the audit of functional mode, and wrote no
+record line.
+
 Weaknesses and what was not done
 ================================
 
@@ -158,9 +224,14 @@ OUTSIDE_COUNT cannot be read before the next frame start clears it.
 FRAME_ACTIVE shorter than that could fall between reads. The trim stage
 judges the hold slack of each buffer on its own path; hold paths through
 buffers taken out for two different late paths are covered only by the
-repair that follows. The top's three surviving mutants (above) got no
-better test in this work. The earlier weaknesses stand: the held-tap rules
-(load wins over fill at one edge, clearing at a pixel boundary) have no
-directed test, the held-tap mutant "pslot stuck at 1" survives at the
-partition, and the RTL rate sits 1.1 to 4.7 cycles a pixel above the cycle
-model.
+repair that follows. The top's three surviving mutants (above) are caught
+by the testbench's unit rules (own check ``unit_rules``), which the sign-off
+mutant check cannot see, so they stay survivors there. The held mutant was
+caught only in a hand-made form that also changes the held flag, not
+shown in the form that the check draws (the entry number alone). The own
+check ``clock_tree`` stands in for the sign-off clock check on the top but
+judges only the functional mode and the flow's extraction. The earlier
+weaknesses stand: the held-tap rules (load wins over fill at one edge,
+clearing at a pixel boundary) have no directed test, the held-tap mutant
+"pslot stuck at 1" survives at the partition, and the RTL rate sits 1.1 to
+4.7 cycles a pixel above the cycle model.

@@ -109,3 +109,38 @@ CI on the landing of d0b87cf
 
 The CI run that the landing of commit ``d0b87cf`` started passed in 3,806
 seconds (63 minutes). Only its verdict and time are on record, not its log.
+
+CI3, the landing of 47cc859
+===========================
+
+The CI run CI3, which the landing of commit ``47cc859`` started, was stopped at
+its limit of 10,800 seconds, in the top's layout checks. That commit had
+added the clock check to them. Every check in the part of the log that is
+on record passed, the whole-frame run, the reset, bank access and
+through-bus self-tests, the flat timing at FF (hold +6.2 ps) and the top's
+routing check among them. The top's layout run had passed four of its five
+checks and was still in the clock check:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 408 s
+   PASS  routing      6 of 6 items passed, 2227 s
+   PASS  grid         7 of 7 items passed, 2286 s
+   PASS  macros       11 of 11 items passed, 4240 s
+   PASS  slack        36 of 36 items passed, 4810 s
+   make: *** [Makefile:464: ci] Terminated
+
+A run of the clock check alone on T14 (two jobs, beside the whole sign-off
+run of T14) shows why. It needs the six timing sessions that the slack
+check needs, which ran one after the other from 03:38 to 04:50, and then
+the constraint audits at SS, which trace each of the top's 2,016 ports on
+its own. The audit of functional mode took two and a half hours, and the
+audit of shift mode, which began after it, had not ended when the run was
+stopped (check derates run record). With the top's flow (about an hour to
+GDS) and the sessions ahead of it, the clock check cannot end within CI's
+limit. Commit ``9489b03`` therefore leaves the top's clock check to the
+whole sign-off run, as the top's constraint checks already were, and keeps
+it in the partition's layout checks. The same commit stamps every line of
+CI's output with the wall time, so that the next record can place each
+check on the chain. The own check ``clock_tree`` (commit ``72c5b3d``)
+runs in CI in its place.

@@ -234,7 +234,7 @@ with the rules in the four-state simulator and passes when both end with
 BENCH PASS (own check ``unit_rules``, in CI and ``make checks``). Its
 self-test ``make unit-rules-selftest`` ties the register files' read
 enable high in a copy of the RTL and sees the check fail. On commit
-UNIT_COMMIT both took 14 seconds together at two threads:
+``7a98493`` both took 14 seconds together at two threads:
 
 .. code-block:: text
 
@@ -265,11 +265,46 @@ The sign-off mutant check still counts all three as survivors, since it
 simulates its own netlist of the RTL, on which the rules are not bound.
 No check at the top's ports catches them: the score buffer mutant changes
 only power, and the arbiter mutant only the order in which bank 0 serves
-lanes (61.67 against 62.07 cycles a pixel on the forward pose set). The
-held mutant breaks the whole match of entry 1 for tap 2, not only the
-entry number as the held taps run record supposed, but the catch rests on
-one lookup in ``outside`` where entry 1's fields are still at their
-reset-free start (zero in the two-state simulator, unknown in the
-four-state one). A case in which an entry keeps an earlier pixel's place
-while a later inside tap meets it would catch it at the ports and is not
-written.
+lanes (61.67 against 62.07 cycles a pixel on the forward pose set). The held
+mutant was put in by hand on the RTL's expression, which changes the whole
+match of entry 1 for tap 2 and so the held flag too. The sign-off check
+draws it in the logic of the entry number alone (``alloc_entry``), where a
+tap that is not held never reads it, and whether the unit rules catch that
+form was not shown. The catch of the hand-made form also rests on one
+lookup in ``outside`` where entry 1's fields are still at their start
+value (zero in the two-state simulator, unknown in the four-state one).
+
+Clock tree of the routed top
+============================
+
+``make clock-tree`` times the routed top in functional mode at SS, TT and
+FF, one session a corner, with the partitions and the line cache macros by
+their timing views and the flow's extraction. It stands in for the
+sign-off clock check on the top, which waits for constraint audits that do
+not end within a working session there (``signoff/pending``). For each
+clock it fails when a register of the top takes its clock from the clock
+port's own net, when the slew at a register clock pin exceeds 60 ps at TT,
+or when a register on a port path lies more than 30 ps from the mean
+arrival at the clock's registers. Port paths are traced through any logic
+from each input to the first registers and from each output back to the
+last. ``scan_en`` and the resets reach every register, so every register
+of the top is held to that bound. Its self-test connects one register's
+clock pin to the clock port in a copy of the routed netlist and sees the
+check fail. On T14 (commit ``72c5b3d``, about four minutes a corner):
+
+.. code-block:: text
+
+   PASS  clock_tree/SS/clk/port_registers: 15841 registers, at most 14.2 ps from the mean arrival of 535.1 ps (limit 30)
+   PASS  clock_tree/TT/clk/slew: 46.8 ps at most at register clock pins (limit 60)
+   PASS  clock_tree/TT/clk/port_registers: 15841 registers, at most 14.1 ps from the mean arrival of 404.5 ps (limit 30)
+   PASS  clock_tree/FF/clk/port_registers: 15841 registers, at most 15.8 ps from the mean arrival of 330.3 ps (limit 30)
+   PASS  clock_tree/SS/ctrl_clk/port_registers: 1120 registers, at most 1.3 ps from the mean arrival of 571.8 ps (limit 30)
+     FAIL  clock_tree/SS/clk/tree: 1 of 15842 registers on the clock port's own net
+     FAIL  clock_tree/SS/clk/port_registers: 15841 registers, at most 518.4 ps from the mean arrival of 535.1 ps (limit 30)
+   PASS  the clock tree check fails on a register clocked from the port
+
+It is not the sign-off check. Its arrivals are the late rise arrivals of
+this session with the 5% derate, not the sign-off command's mean, and the
+flow's extraction stands in for the command's own. It does not judge the
+shift mode, and it counts the registers of the top only, not the
+partitions' or the macros' clock pins.
