@@ -321,13 +321,15 @@ CLOCK_VIEW_TT := typical
 CLOCK_VIEW_FF := fast
 CLOCK_TREE_LOG ?= build/clock_tree_$*.log
 CLOCK_TREE_NETLIST ?= build/cody_lss/$(FLAT_STAGE).v
+# one thread a session, since the three run beside the top's sign-off sessions
+CLOCK_TREE_STA := sta -no_splash -threads 1 -exit
 clock_tree_env = TOP=cody_lss NETLIST=$(CLOCK_TREE_NETLIST) SPEF=build/cody_lss/$(FLAT_STAGE).spef \
     SDC=constraints/cody_lss.func.sdc MACRO_CELLS="fakeram7_256x256 lss_part" PORT_SPREAD=30
 clock-tree: $(CLOCK_TREE_CORNERS:%=clock-tree-%)
 clock-tree-%:
 	$(clock_tree_env) CLOCK_CORNER=$* CELL_LIBS="$(call corner_libs,$*)" $(if $(filter TT,$*),MAX_SLEW=60) \
 	    MACRO_LIBS="$(LIB_DIR)/fakeram7_256x256.lib build/lss_part/lss_part_$(CLOCK_VIEW_$*).lib" \
-	    $(STA) scripts/check_clock_tree.tcl > $(CLOCK_TREE_LOG) 2>&1; \
+	    $(CLOCK_TREE_STA) scripts/check_clock_tree.tcl > $(CLOCK_TREE_LOG) 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL)  clock_tree' $(CLOCK_TREE_LOG); exit $$status
 clock-tree-selftest:
 	scripts/test_check_clock_tree.sh
